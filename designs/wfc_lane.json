@@ -1,0 +1,58 @@
+{
+  "top": "wfc_lane",
+  "files": [
+    "rtl/wfc_sram_256x64.v",
+    "rtl/wfc_lane_input.v",
+    "rtl/wfc_predictor.v",
+    "rtl/wfc_coder.v",
+    "rtl/wfc_packer.v",
+    "rtl/wfc_page_buffer.v",
+    "rtl/wfc_lane_bist.v",
+    "rtl/wfc_lane.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "wfc_top_tb",
+    "files": [
+      "rtl/wfc_sync.v",
+      "rtl/wfc_reset_sync.v",
+      "rtl/wfc_clock_gate.v",
+      "rtl/wfc_clock_mux.v",
+      "rtl/wfc_sram_256x128.v",
+      "rtl/wfc_timebase.v",
+      "rtl/wfc_merge.v",
+      "rtl/wfc_out_buffer.v",
+      "rtl/wfc_index.v",
+      "rtl/wfc_regs.v",
+      "rtl/wfc_tap.v",
+      "rtl/wfc_bist_ctrl.v",
+      "rtl/wfc_top.v",
+      "tb/wfc_top_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.u_lane0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=waves",
+      "+test=backpressure",
+      "+test=gaps",
+      "+test=resets",
+      "+test=regs",
+      "+test=lanes",
+      "+test=tap"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wfc_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/wfc_lane/config.mk", "sdc": ["constraints/wfc_lane/func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["CCSDS 123.0-B-2", "predictor architecture", "entropy coder architecture"]}
+}

@@ -1,0 +1,60 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. Each finding below was fixed in the
+specification, and each has a test or run that covers it. A second reading of the
+plan added the cases C1 to C4. The column *Covered by* names the testbench run
+(``+test=NAME`` of ``tb/wfc_top_tb.sv``), the model test (``model/test_model.py``)
+or the flow run that shows the case.
+
+=====  ========  ===============================================  ===============================================  ==========================================
+ID     Severity  Failing case                                     Fix                                              Covered by
+=====  ========  ===============================================  ===============================================  ==========================================
+R1     high      One start time per channel: block n is granted   Two start times per channel, one per page,       ``gaps`` and ``workload`` check every
+                 after block n+1 has started, so its header and   selected by the descriptor's page                header and index timestamp against the
+                 index entry carry the next block's time                                                           transfer edge of the first sample, with
+                                                                                                                   and without gaps
+R2     high      Slot counter started at 0 at reset while the     Slot counter loaded from ``tid`` by the first    ``resets`` (core reset at each phase of the
+                 front end's ``tid`` rotation runs freely: three  valid sample after reset or enable               rotation) and ``lanes`` (disable and enable
+                 of four release phases drop every sample                                                          at each phase), all later samples decoded
+R3     high      History not restarted per block, so a block      History, weights and statistics restart at       ``model/test_model.py`` seeks and decodes
+                 reached through the index cannot be decoded      every block's first sample; sample i uses        each block alone; ``backpressure`` decodes
+                 alone                                            min(i - 1, TAPS) local differences               the blocks after a dropped block
+R4     high      One shared flush queue: two partial words at     A flush register per channel, moving with its    ``waves`` runs the ``aligned`` case, whose
+                 consecutive block ends, the second is lost       partial word and written in its next slot        final codewords all cross a word boundary,
+                                                                                                                   bit for bit against the model
+R5     high      Block bus registered at both ends offers a beat  One-cycle grant per block, given only with room  ``workload``: white noise on all lanes, no
+                 every other cycle, too slow for white noise      for a block of greatest length, so every beat    drop, ``FIGURE samples_per_cycle`` 4.0
+                                                                  of a granted block is taken at one per cycle
+R6     high      Index entry of 91 bits in a 64-bit row           Record header with absolute time and offset;     ``model/test_model.py`` and every bench run
+                                                                  entries of channel, length, offset and time      parse every index record and seek each
+                                                                  relative to it                                   block through it
+R7     high      MBIST behind closed clock gates never finishes   Every gate open while the synchronised MBIST     ``tap`` runs MBIST from reset with all lanes
+                 with the lanes disabled                          request is active                                disabled; the BIST simulation on the final
+                                                                                                                   netlists repeats it
+R8     high      Lane disable stops the clock during a block      Disable at block boundaries; the gate closes     ``lanes`` disables a lane while its block is
+                 transfer and stalls or breaks the stream         after the pages are drained                      on the bus and checks the other lanes
+R9     medium    Parameter write lands inside open blocks         Parameters taken per block and carried to its    ``regs`` writes CODE during traffic and
+                                                                  end; the header names them                       decodes each block with its header's values
+R10    low       Lane input budget and route lengths misstated    Figures corrected; partition port delays         flat timing across the hierarchy at both
+                                                                  derived from the top floorplan                   corners, and the top's placed timing
+R11    low       Outline sized without ring and edge margins      Core sized at 54%, outline adds the margins      ``scripts/check_floorplan.tcl`` on the
+                                                                                                                   placed partition
+C1     high      A page overwritten after its descriptor was      The merge grants only with room for a block of   ``backpressure``: every delivered block
+                 taken sends wrong samples under a good header    greatest length, so a granted block always       decodes; the page of a block in transfer
+                                                                  completes; a block whose page is being drained   is never overwritten
+                                                                  is dropped whole
+C2     high      A disabled lane whose open blocks never          While a disable is pending, open blocks are      ``lanes``: a disable with blocks that never
+                 complete never stops                             discarded after 1,024 cycles without a sample;   complete, then an enable during stopping
+                                                                  an enable waits for the stop
+C3     high      The start pulse carries no page, so after a      ``blk_start_page`` added to the start pulse;     ``lanes``: timestamps after a re-enable
+                 re-enable timestamps are one block late          the timebase stores by that page                 that follows an odd number of blocks
+C4     medium    Index times before the record base wrap the      Entry times are signed and relative to the       ``model/test_model.py`` (negative dtime);
+                 unsigned 41-bit offset                           first entry; a record closes when one does not   ``gaps`` produces blocks that start before
+                                                                  fit; the header carries the entry count          their record's first entry
+=====  ========  ===============================================  ===============================================  ==========================================
+
+The overflow of a 41-bit signed dtime needs a pause of about 17 minutes of core
+clock inside one record. No simulation reaches it; the model test covers the
+closing rule.
