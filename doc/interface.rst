@@ -110,8 +110,8 @@ Bits        Field   Meaning
 127:124     kind    1
 123:120     chan    output channel, 4 L + ``tid``
 119:104     seq     block sequence number of the channel, modulo 2^16
-103:91      bits    payload length in bits, 14 to 4096
-90:84       words   payload length in 64-bit words, ceil(bits / 64), 1 to 64
+103:91      bits    payload length in bits, 269 to 4096
+90:84       words   payload length in 64-bit words, ceil(bits / 64), 5 to 64
 83:76       cfgcnt  ``CFG_COUNT`` when the block's first sample was accepted
 75:70       umax    unary length limit Umax used for the block
 69:66       kinit   accumulator initialisation constant K used for the block
@@ -129,7 +129,10 @@ bit 63 of word 0 downwards. The bits after the last codeword in the last word ar
 
 The sequence number of a channel counts every block that the channel started,
 whether it reached the stream or was dropped, so a gap in the sequence shows the
-dropped blocks. The first block after a core reset has sequence number 0.
+dropped blocks. The first block after a core reset has sequence number 0. The
+drop flag is set exactly when the block's sequence number is not one more than
+that of the channel's previous block in the stream, and is 0 for the first block
+of a channel after a core reset unless that block has a sequence number above 0.
 
 Timestamps
 ~~~~~~~~~~
@@ -430,7 +433,8 @@ page. A start pulse is sent only for a block that will be written into a page.
 Pages
 ~~~~~
 
-Each channel owns page A and page B and writes its blocks into them in turn. When
+Each channel owns page A and page B and writes its blocks into them in turn,
+starting with page A after a core reset and after a lane enable. When
 a block starts and the page it needs still holds a block that has not been
 granted, that older block is dropped and its page is reused. When the page is
 being drained (its descriptor has been sent and its last beat has not), the new
