@@ -285,7 +285,8 @@ core clock:
 
   w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); r0
 
-A run starts on each change of the run bit from 0 to 1. While the run bit is 1,
+A run starts on each change of the run bit from 0 to 1. The March elements
+write words of all zeros and all ones. While the run bit is 1,
 every clock gate of the block is open whatever ``CTRL`` says. The SRAM contents
 are lost, so the block needs a core reset before it codes samples again.
 
@@ -334,8 +335,10 @@ Reset alone              Outcome
                          their reset values. ``m_axis_tvalid`` is low from the first edge of
                          ``clk`` at which ``rst_n`` is low, so a block in transfer is cut off
                          without ``m_axis_tlast``. A register request is held: ``reg_ack``
-                         stays low while the core is in reset, and the request is performed
-                         once after the core reset ends. The stream restarts at offset 0 with
+                         falls within one ``reg_clk`` cycle and stays low while the core is
+                         in reset, and a request still held high is performed once more
+                         after the core reset ends, whether or not it had been performed and
+                         acknowledged before, since the reset cleared its effect. The stream restarts at offset 0 with
                          a new index record and sequence numbers from 0.
 ``reg_rst_n`` (port)     ``reg_ack`` is low. A request in flight is either performed in full
                          or not at all, and is not acknowledged. The registers keep their
@@ -344,6 +347,7 @@ Reset alone              Outcome
                          until it is lowered and raised again.
 ``trst_n`` (TAP)         The TAP enters Test-Logic-Reset, IDCODE becomes the current
                          instruction, ``test_mode`` falls and the BIST run bit is cleared.
+                         Test-Logic-Reset reached through ``tms`` does the same.
 =======================  =====================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A sample lane
@@ -404,6 +408,13 @@ cycle in which ``blk_valid`` is high, with ``blk_last`` on the last word. Gaps
 between beats are allowed, since a page write takes precedence over the drain
 read of the same SRAM. The lane sends nothing without a grant, and one grant
 never yields more than one block.
+
+``blk_pending`` offers only a page that may be sent at once, the older page of a
+channel first. It falls when the page is about to be reused by the channel's next
+block. The merge grants a lane only after it has seen ``blk_pending`` high and
+after it has received the lane's previous ``blk_last``, and the grant reaches the
+lane's port register at most 9 cycles after ``blk_pending`` was last high there.
+A lane always answers such a grant with a block.
 
 The descriptor carries what the header needs except the lane number and the
 timestamp:

@@ -1,0 +1,39 @@
+module fakeram_256x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [63:0] rd_out;
+    input      [7:0]  addr_in;
+    input             we_in;
+    input      [63:0] wd_in;
+    input             clk;
+    input             ce_in;
+
+    // bit 40 of word 0x6B reads 1 whatever was written
+    localparam [7:0]  STUCK_ADDR = 8'h6B;
+    localparam [63:0] STUCK_MASK = 64'd1 << 40;
+
+    reg [63:0] mem [0:255];
+    integer    word;
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+                for (word = 0; word < 256; word = word + 1)
+                    mem[word] <= {64{1'bx}};
+                rd_out <= {64{1'bx}};
+            end else begin
+                if (we_in)
+                    mem[addr_in] <= wd_in;
+                rd_out <= (addr_in == STUCK_ADDR) ? (mem[addr_in] | STUCK_MASK) : mem[addr_in];
+            end
+        end else
+            rd_out <= {64{1'bx}};
+    end
+
+endmodule
