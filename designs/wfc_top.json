@@ -25,20 +25,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wfc_top_tb",
-    "files": ["tb/wfc_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/wfc_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,9 +83,28 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/wfc_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "wfc_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/wfc_top/config.mk", "sdc": ["constraints/wfc_top/func.sdc"]},
-  "goal": {"figure": "throughput_gsps", "claimed": 4.25},
-  "lineage": {"kind": "own", "documents": ["CCSDS 123.0-B-2", "predictor architecture", "entropy coder architecture"]}
+  "flow": {
+    "config": "flow/wfc_top/config.mk",
+    "sdc": [
+      "constraints/wfc_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gsps",
+    "claimed": 4.25
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "CCSDS 123.0-B-2",
+      "predictor architecture",
+      "entropy coder architecture"
+    ]
+  }
 }

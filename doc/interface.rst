@@ -249,6 +249,7 @@ write to CTRL sets the bit of a stopping lane  the lane restarts when its stop c
 INDEX_FLUSH while a record is being sent       the open record, which is the next one, is closed; the record in
                                                flight is not affected
 INDEX_FLUSH with no entry open                 no effect
+INDEX_FLUSH and an index entry in one cycle    the entry joins the record that closes
 counter increment and read in one cycle        the read returns the value before the increment
 =============================================  =================================================================
 

@@ -88,6 +88,7 @@ module wfc_page_buffer (
     reg       select_page;
     reg       advertise;
     integer   channel;
+    integer   entry;
     integer   offset;
 
     always @* begin
@@ -181,30 +182,46 @@ module wfc_page_buffer (
             if (notice_first & (page_state[notice_index*2 +: 2] == PENDING))
                 page_doomed[notice_index] <= 1'b1;
 
-            if (drain_start)
-                page_state[select_index*2 +: 2] <= DRAINING;
-            if (read_final)
-                page_state[{drain_channel, drain_page}*2 +: 2] <= FREE;
+            // indexed writes are loops over constant indices, because yosys's
+            // read_slang loses writes to a part-select with a variable base
+            if (drain_start) begin
+                for (entry = 0; entry < 8; entry = entry + 1)
+                    if (select_index == entry[2:0])
+                        page_state[entry*2 +: 2] <= DRAINING;
+            end
+            if (read_final) begin
+                for (entry = 0; entry < 8; entry = entry + 1)
+                    if ({drain_channel, drain_page} == entry[2:0])
+                        page_state[entry*2 +: 2] <= FREE;
+            end
 
             if (pack_end & current_keep) begin
-                page_state[current_index*2 +: 2] <= PENDING;
+                for (entry = 0; entry < 8; entry = entry + 1)
+                    if (current_index == entry[2:0])
+                        page_state[entry*2 +: 2] <= PENDING;
                 page_doomed[current_index] <= 1'b0;
                 older_page[pack_channel] <= (page_state[{pack_channel, ~write_page[pack_channel]}*2 +: 2] == PENDING)
                                           ? ~write_page[pack_channel] : write_page[pack_channel];
             end
 
             if (pack_abort & current_keep) begin
-                page_state[current_index*2 +: 2] <= FREE;
+                for (entry = 0; entry < 8; entry = entry + 1)
+                    if (current_index == entry[2:0])
+                        page_state[entry*2 +: 2] <= FREE;
                 write_keep[pack_channel] <= 1'b0;
             end
 
             if (pack_first) begin
-                seq_next[pack_channel*16 +: 16] <= seq_next[pack_channel*16 +: 16] + 16'd1;
+                for (entry = 0; entry < 4; entry = entry + 1)
+                    if (pack_channel == entry[1:0])
+                        seq_next[entry*16 +: 16] <= seq_next[pack_channel*16 +: 16] + 16'd1;
                 write_keep[pack_channel] <= decide_keep;
             end
 
             if (decide_keep) begin
-                page_state[decide_index*2 +: 2] <= OPEN;
+                for (entry = 0; entry < 8; entry = entry + 1)
+                    if (decide_index == entry[2:0])
+                        page_state[entry*2 +: 2] <= OPEN;
                 write_page[pack_channel] <= next_page[pack_channel];
                 next_page[pack_channel] <= ~next_page[pack_channel];
             end
@@ -217,13 +234,19 @@ module wfc_page_buffer (
     // descriptor fields
     always @(posedge clk) begin
         if (decide_keep) begin
-            page_umax[decide_index*6 +: 6] <= pack_umax;
-            page_kinit[decide_index*4 +: 4] <= pack_kinit;
-            page_count[decide_index*8 +: 8] <= pack_count;
-            page_seq[decide_index*16 +: 16] <= seq_next[pack_channel*16 +: 16];
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                if (decide_index == entry[2:0]) begin
+                    page_umax[entry*6 +: 6] <= pack_umax;
+                    page_kinit[entry*4 +: 4] <= pack_kinit;
+                    page_count[entry*8 +: 8] <= pack_count;
+                    page_seq[entry*16 +: 16] <= seq_next[pack_channel*16 +: 16];
+                end
+            end
         end
         if (pack_last & current_keep) begin
-            page_bits[current_index*13 +: 13] <= pack_bits;
+            for (entry = 0; entry < 8; entry = entry + 1)
+                if (current_index == entry[2:0])
+                    page_bits[entry*13 +: 13] <= pack_bits;
             page_guard[current_index] <= pack_guard;
         end
     end
@@ -254,8 +277,11 @@ module wfc_page_buffer (
                 drain_busy <= 1'b0;
             drain_descriptor <= drain_start;
             read_valid <= read_issue;
-            if (drain_descriptor)
-                seq_expected[drain_channel*16 +: 16] <= drain_seq + 16'd1;
+            if (drain_descriptor) begin
+                    for (entry = 0; entry < 4; entry = entry + 1)
+                        if (drain_channel == entry[1:0])
+                            seq_expected[entry*16 +: 16] <= drain_seq + 16'd1;
+            end
         end
 
         if (drain_start) begin
