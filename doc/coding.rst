@@ -14,7 +14,7 @@ Notation
 
 Sample i of a block (i = 0 to 255) is s_i, an unsigned 14-bit value, so the
 dynamic range is D = 14, with smin = 0, smax = 2^14 - 1 and smid = 2^13. The
-predictor order is TAPS (P below), 4 unless the parameter is changed in the RTL.
+predictor order is TAPS (P below), 6 in this design.
 Integer division rounds down (floor), also for negative values, and ``>>`` is an
 arithmetic shift.
 

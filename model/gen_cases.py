@@ -70,7 +70,7 @@ def structured(rng, channel, count):
     return WAVEFORMS[channel % len(WAVEFORMS)](rng, count)
 
 
-def far_quarter_noise(rng, taps=4):
+def far_quarter_noise(rng, taps=model.TAPS):
     """Each sample is drawn from the quarter of the range farthest from the model's own
     prediction, so every mapped residual is near its maximum."""
     predictor = model.Predictor(taps)

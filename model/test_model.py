@@ -28,7 +28,7 @@ def bits_of(value, width):
     return format(value, f"0{width}b")
 
 
-def decoded_or_none(words, nbits, umax=18, kinit=4, taps=4):
+def decoded_or_none(words, nbits, umax=18, kinit=4, taps=model.TAPS):
     try:
         return model.decode_block(words, nbits, umax, kinit, taps)
     except model.PayloadError:

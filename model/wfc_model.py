@@ -25,6 +25,8 @@ KINIT_RESET = 4
 UMAX_RANGE = (8, 32)
 KINIT_RANGE = (0, 12)
 TAPS_RANGE = (3, 6)
+# predictor order of the RTL (wfc_lane parameter TAPS)
+TAPS = 6
 
 KIND_BLOCK = 1
 KIND_INDEX = 2
@@ -214,7 +216,7 @@ def check_parameters(umax, kinit, taps):
     assert TAPS_RANGE[0] <= taps <= TAPS_RANGE[1], taps
 
 
-def encode_codewords(samples, umax=UMAX_RESET, kinit=KINIT_RESET, taps=4):
+def encode_codewords(samples, umax=UMAX_RESET, kinit=KINIT_RESET, taps=TAPS):
     check_parameters(umax, kinit, taps)
     assert len(samples) == BLOCK_SAMPLES
     assert all(0 <= s <= SAMPLE_MAX for s in samples)
@@ -259,12 +261,12 @@ def encode_codewords(samples, umax=UMAX_RESET, kinit=KINIT_RESET, taps=4):
     return writer, lengths, guard_seen
 
 
-def encode_block(samples, umax=UMAX_RESET, kinit=KINIT_RESET, taps=4):
+def encode_block(samples, umax=UMAX_RESET, kinit=KINIT_RESET, taps=TAPS):
     writer, _, guard = encode_codewords(samples, umax, kinit, taps)
     return writer.length, writer.words(), guard
 
 
-def decode_block_guard(words, nbits, umax=UMAX_RESET, kinit=KINIT_RESET, taps=4):
+def decode_block_guard(words, nbits, umax=UMAX_RESET, kinit=KINIT_RESET, taps=TAPS):
     check_parameters(umax, kinit, taps)
     if not SAMPLE_BITS <= nbits <= PAGE_BITS:
         raise PayloadError(f"payload length {nbits} out of range")
@@ -310,7 +312,7 @@ def decode_block_guard(words, nbits, umax=UMAX_RESET, kinit=KINIT_RESET, taps=4)
     return samples, guard
 
 
-def decode_block(words, nbits, umax=UMAX_RESET, kinit=KINIT_RESET, taps=4):
+def decode_block(words, nbits, umax=UMAX_RESET, kinit=KINIT_RESET, taps=TAPS):
     return decode_block_guard(words, nbits, umax, kinit, taps)[0]
 
 
@@ -383,7 +385,7 @@ class OpenBlock:
     samples: list = field(default_factory=list)
 
 
-def run_lane(cycles, lane=0, params=(UMAX_RESET, KINIT_RESET, 0), time_offset=0, taps=4):
+def run_lane(cycles, lane=0, params=(UMAX_RESET, KINIT_RESET, 0), time_offset=0, taps=TAPS):
     """cycles holds (valid, tid, data) per edge; params is (umax, kinit, cfgcnt) or a
     function of the cycle that returns it."""
     slot = None
@@ -620,7 +622,7 @@ def check_framing(beats):
     return blocks, records
 
 
-def read_stream(beats, taps=4, require_indexed=True):
+def read_stream(beats, taps=TAPS, require_indexed=True):
     """Checks the framing, then reaches every block through its index entry and decodes
     it alone. Returns the decoded samples by (channel, seq)."""
     blocks, records = check_framing(beats)

@@ -1,5 +1,5 @@
 module wfc_lane_input #(
-    parameter TAPS = 4
+    parameter TAPS = 6
 ) (
     input                    clk,
     input                    rst_n,

@@ -1,5 +1,5 @@
 module wfc_predictor #(
-    parameter TAPS = 4
+    parameter TAPS = 6
 ) (
     input                    clk,
     input                    rst_n,

@@ -10,6 +10,11 @@ gds = "build/wfc_lane/final.gds"
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# the top's output buffer, simulated only, since the partition is tested where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wfc_lane/func.sdc"]

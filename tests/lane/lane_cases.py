@@ -33,7 +33,7 @@ RECORD_WORDS = 65
 RESET_LINES = 6
 # no block may start this close to a parameter write, so its exact cycle is free
 CFG_MARGIN = 16
-TAPS = 4
+TAPS = model.TAPS
 
 COMMAND_WAIT_IDLE = 1
 COMMAND_CODE = 2
