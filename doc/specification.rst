@@ -84,8 +84,8 @@ The merge has to carry the worst case, white noise. Each lane then produces abou
 16 bits per cycle, 64 bits in all, and headers and index records add about 3 more.
 One 64-bit bus served at a time cannot carry 67 bits per cycle, so the merge
 serves two lanes at once. It grants a lane only when the output buffer has room for
-a block of the greatest length (33 beats), reserves the block's beats when its
-descriptor arrives, and so writes two blocks side by side while the read side sends
+a block of the greatest length (33 beats), reserves the block's beats two or three cycles
+after its descriptor arrives, and so writes two blocks side by side while the read side sends
 whole frames in the order reserved. The stream offset of every header is known at
 its reservation, which lets the index entry be written at once.
 

@@ -92,18 +92,18 @@ module wfc_merge (
     wire [2:0]   grant_source;
     wire [7:0]   grant_promise;
 
-    // a slot reads its header time while the descriptor is in the input register.
-    // when two descriptors arrive together, the second reads it later from its copy.
-    wire [1:0]   slot_arrival;
+    // a slot reads its header time in the cycle after its descriptor arrived, from
+    // the registered copy, so that the 32-entry time table is the only logic before
+    // block_time. when both slots wait, slot 0 reads first.
     wire [1:0]   slot_lookup;
-    wire [9:0]   slot_arrival_key;
+    wire [9:0]   slot_time_key;
     wire [1:0]   time_taken;
 
-    assign time_taken[0] = slot_arrival[0] | (slot_lookup[0] & ~slot_arrival[1]);
-    assign time_taken[1] = ~time_taken[0] & (slot_arrival[1] | slot_lookup[1]);
+    assign time_taken[0] = slot_lookup[0];
+    assign time_taken[1] = slot_lookup[1] & ~slot_lookup[0];
 
     wire         time_slot = time_taken[1];
-    wire [4:0]   time_key = time_slot ? slot_arrival_key[9:5] : slot_arrival_key[4:0];
+    wire [4:0]   time_key = time_slot ? slot_time_key[9:5] : slot_time_key[4:0];
 
     assign time_channel = time_key[4:1];
     assign time_page = time_key[0];
@@ -351,7 +351,10 @@ module wfc_merge (
                     block_time <= time_value;
             end
 
-            // payload skid queue
+            // payload skid queue. it fills from the descriptor to the reservation, three
+            // words at most when slot 1 loses the time lookup to slot 0 or the reservation
+            // to a record in slot 0, and then drains a word every cycle, because a beat held
+            // by a bank conflict is written before the next two words are packed.
             always @(posedge clk) begin
                 if (push)
                     queue[queue_write] <= {push_last, push_word};
@@ -434,10 +437,8 @@ module wfc_merge (
             assign slot_idle[s] = state == IDLE;
             assign slot_granted[s] = state == GRANTED;
             assign slot_active[s] = state == ACTIVE;
-            assign slot_arrival[s] = take_descriptor;
             assign slot_lookup[s] = state == GRANTED & descriptor_valid & ~time_valid;
-            assign slot_arrival_key[5*s +: 5] = take_descriptor ? {source[1:0], push_word[63:61]}
-                                                               : {source[1:0], descriptor[63:61]};
+            assign slot_time_key[5*s +: 5] = {source[1:0], descriptor[63:61]};
             assign slot_request[s] = state == GRANTED & (from_record | (descriptor_valid & time_valid));
             assign slot_source[3*s +: 3] = source;
             assign slot_beats[8*s +: 8] = beats;

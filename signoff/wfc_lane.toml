@@ -36,3 +36,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched in placement order after placement"
+
+# port budgets of the partition, from the top's placed paths to the partition pins
+# plus half the skew allowed across the hierarchy (doc/physical.rst)
+[[timing.port]]
+name = ["s_axis*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["blk_ready", "rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["cfg_*", "bist_start"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["blk_valid", "blk_data*", "blk_last", "blk_pending"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.18]
+
+[[timing.port]]
+name = ["blk_start_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = ["stat_*", "bist_done", "bist_fail*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.35]
+
+# scan: 40% of the scan clock period, as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads of every partition pin, as at the top's ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -497,9 +497,9 @@ module wfc_stream_tb;
     integer      records;
     integer      short_records;
     integer      closed_by_time;
-    integer      record_first;
     reg          close_unexplained;
-    reg  [63:0]  previous_base_time;
+    integer      close_next;
+    reg  [63:0]  close_base_time;
     integer      flushes;
 
     // entries that reached the index, and the entry counts at which INDEX_FLUSH fell
@@ -619,20 +619,14 @@ module wfc_stream_tb;
                         records = records + 1;
                         if (record_count == 0 || record_count > 128)
                             fail("record entry count");
-                        // a record that ended early without a flush met a time that did not fit
-                        if (close_unexplained) begin
-                            delta = base_time - previous_base_time;
-                            if (delta[63:40] != {24{delta[40]}})
-                                closed_by_time = closed_by_time + 1;
-                            else
-                                fail("record closed without flush, time or size");
-                        end
-                        record_first = list_head;
                         for (item = list_head + 1; item < list_head + record_count; item = item + 1)
                             if (flush_mark[item % 8192])
                                 fail("record runs past an INDEX_FLUSH");
+                        if (close_unexplained)
+                            fail("record closed without flush, time or size");
                         close_unexplained = record_count < 128 && !flush_mark[(list_head + record_count) % 8192];
-                        previous_base_time = base_time;
+                        close_next = list_head + record_count;
+                        close_base_time = base_time;
                         if (record_count < 128)
                             short_records = short_records + 1;
                     end else begin
@@ -663,6 +657,18 @@ module wfc_stream_tb;
                         else if (entry !== 64'd0)
                             fail("record padding not zero");
                     end
+                end
+
+                // a record that ended early without a flush must have met a block whose time
+                // did not fit, the first one after its entries. judge it as soon as that block
+                // is in the stream, because a core reset may discard the next record.
+                if (close_unexplained && list_tail > close_next) begin
+                    delta = listed_time[close_next % 1024] - close_base_time;
+                    if (delta[63:40] != {24{delta[40]}})
+                        closed_by_time = closed_by_time + 1;
+                    else
+                        fail("record closed without flush, time or size");
+                    close_unexplained = 1'b0;
                 end
 
                 if (m_axis_tlast !== (frame_beat == frame_beats - 1))
@@ -701,6 +707,11 @@ module wfc_stream_tb;
                 bank_conflicts = bank_conflicts + 1;
             if (blk_pending != 4'd0 && u_merge.room < 10'd33)
                 grants_held = grants_held + 1;
+            // a slot's queue fills from its descriptor to its reservation and then loses no
+            // pop, so it peaks at three words, when slot 1 loses the time lookup to slot 0 or
+            // the reservation to a record in slot 0
+            if (u_merge.slot[0].queue_count > 3'd3 || u_merge.slot[1].queue_count > 3'd3)
+                fail("skid queue above its worst case of three words");
             if (u_merge.slot[0].push && !u_merge.slot[0].pop && u_merge.slot[0].queue_count == 3'd4)
                 fail("slot 0 skid queue overflow");
             if (u_merge.slot[1].push && !u_merge.slot[1].pop && u_merge.slot[1].queue_count == 3'd4)
