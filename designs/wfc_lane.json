@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "wfc_top_tb",
     "files": [
@@ -33,8 +41,12 @@
       "rtl/wfc_top.v",
       "tb/wfc_top_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
     "seconds": 40,
     "plusargs": [
@@ -45,14 +57,32 @@
       "+test=resets",
       "+test=regs",
       "+test=lanes",
-      "+test=tap"
+      "+test=tap",
+      "+test=mbist +sram_fault=u_lane1.u_page_buffer.u_sram1:255:5:1:17,u_lane2.u_page_buffer.u_sram0:42:63:0,u_out_buffer.u_bank1:1:77:0:200,u_index.u_sram:10:40:0,u_index.u_sram:200:3:1"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wfc_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/wfc_lane/config.mk", "sdc": ["constraints/wfc_lane/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["CCSDS 123.0-B-2", "predictor architecture", "entropy coder architecture"]}
+  "flow": {
+    "config": "flow/wfc_lane/config.mk",
+    "sdc": [
+      "constraints/wfc_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "CCSDS 123.0-B-2",
+      "predictor architecture",
+      "entropy coder architecture"
+    ]
+  }
 }

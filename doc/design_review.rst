@@ -31,8 +31,9 @@ R6     high      Index entry of 91 bits in a 64-bit row           Record header 
                                                                   entries of channel, length, offset and time      parse every index record and seek each
                                                                   relative to it                                   block through it
 R7     high      MBIST behind closed clock gates never finishes   Every gate open while the synchronised MBIST     ``tap`` runs MBIST from reset with all lanes
-                 with the lanes disabled                          request is active                                disabled; the BIST simulation on the final
-                                                                                                                   netlists repeats it
+                 with the lanes disabled                          request is active                                disabled; ``mbist`` repeats it with faults
+                                                                                                                   injected into five macros; the BIST
+                                                                                                                   simulation on the final netlists repeats it
 R8     high      Lane disable stops the clock during a block      Disable at block boundaries; the gate closes     ``lanes`` disables a lane while its block is
                  transfer and stalls or breaks the stream         after the pages are drained                      on the bus and checks the other lanes
 R9     medium    Parameter write lands inside open blocks         Parameters taken per block and carried to its    ``regs`` writes CODE during traffic and

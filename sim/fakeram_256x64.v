@@ -14,8 +14,146 @@ module fakeram_256x64 (
     input              clk;
     input              ce_in;
 
+    localparam WIDTH = 64;
+    localparam FAULTS_MAX = 4;
+
     reg [63:0] mem [0:255];
     integer     word;
+
+    // Injected faults, for memory BIST tests only. +sram_fault takes a list of
+    // PATH:ADDR:BIT:VALUE (bit BIT of word ADDR reads VALUE) and
+    // PATH:ADDR:BIT:VALUE:AGGRESSOR (a write that takes bit BIT of word AGGRESSOR
+    // from 1 to 0 also writes VALUE into bit BIT of word ADDR), separated by
+    // commas, with decimal numbers. PATH is any part of the instance path.
+    integer    fault_count;
+    reg [7:0]  fault_addr [0:FAULTS_MAX-1];
+    reg [7:0]  fault_bit [0:FAULTS_MAX-1];
+    reg        fault_value [0:FAULTS_MAX-1];
+    reg        fault_coupled [0:FAULTS_MAX-1];
+    reg [7:0]  fault_aggressor [0:FAULTS_MAX-1];
+
+    reg [8*1024-1:0] fault_text;
+    reg [8*256-1:0]  instance_text;
+    reg [8*256-1:0]  instance_path;
+    reg [8*128-1:0]  fault_path;
+    integer          text_length;
+    integer          position;
+    integer          field;
+    integer          digits;
+    integer          number;
+    integer          match;
+    integer          offset;
+    integer          index;
+    integer          numbers [0:4];
+    reg [7:0]        character;
+
+    initial begin
+        fault_count = 0;
+        if ($value$plusargs("sram_fault=%s", fault_text)) begin
+
+            // instance path without escapes, with '.' between levels
+            $sformat(instance_text, "%m");
+            instance_path = 0;
+            for (position = 255; position >= 0; position = position - 1) begin
+                character = instance_text[8*position +: 8];
+                if (character == "/")
+                    character = ".";
+                if (character != 0 && character != "\\" && character != " ")
+                    instance_path = {instance_path[8*255-1:0], character};
+            end
+
+            text_length = 1024;
+            while (text_length > 0 && fault_text[8*(text_length-1) +: 8] == 0)
+                text_length = text_length - 1;
+
+            // one fault per pass, ended by a comma or the end of the text
+            position = text_length - 1;
+            while (position >= 0) begin
+                fault_path = 0;
+                field = 0;
+                digits = 0;
+                number = 0;
+                for (index = 0; index < 5; index = index + 1)
+                    numbers[index] = -1;
+                while (position >= 0 && fault_text[8*position +: 8] != ",") begin
+                    character = fault_text[8*position +: 8];
+                    if (character == ":") begin
+                        if (field > 0 && field < 6 && digits > 0)
+                            numbers[field-1] = number;
+                        field = field + 1;
+                        digits = 0;
+                        number = 0;
+                    end else if (field == 0) begin
+                        fault_path = {fault_path[8*127-1:0], character};
+                    end else if (character >= "0" && character <= "9") begin
+                        number = 10 * number + (character - "0");
+                        digits = digits + 1;
+                    end else begin
+                        $display("ERROR: %m: +sram_fault has '%c' inside a number", character);
+                        $finish;
+                    end
+                    position = position - 1;
+                end
+                if (field > 0 && field < 6 && digits > 0)
+                    numbers[field-1] = number;
+                position = position - 1;
+
+                if (field < 3 || field > 4 || numbers[0] < 0 || numbers[0] > 255
+                    || numbers[1] < 0 || numbers[2] < 0 || numbers[2] > 1
+                    || (field == 4 && (numbers[3] < 0 || numbers[3] > 255
+                                       || numbers[3] == numbers[0]))) begin
+                    $display("ERROR: %m: +sram_fault entry %0s is not PATH:ADDR:BIT:VALUE[:AGGRESSOR]",
+                             fault_path);
+                    $finish;
+                end
+
+                // substring search of the fault's path in this instance's path
+                match = 0;
+                for (offset = 0; offset < 256; offset = offset + 1) begin
+                    if (!match && fault_path != 0) begin
+                        match = 1;
+                        for (index = 0; index < 128; index = index + 1)
+                            if (fault_path[8*index +: 8] != 0
+                                && (index + offset >= 256
+                                    || fault_path[8*index +: 8] != instance_path[8*(index+offset) +: 8]))
+                                match = 0;
+                    end
+                end
+
+                if (match) begin
+                    if (numbers[1] >= WIDTH) begin
+                        $display("ERROR: %m: +sram_fault entry %0s names bit %0d of a %0d-bit word",
+                                 fault_path, numbers[1], WIDTH);
+                        $finish;
+                    end
+                    if (fault_count == FAULTS_MAX) begin
+                        $display("ERROR: %m: more than %0d faults in +sram_fault", FAULTS_MAX);
+                        $finish;
+                    end
+                    fault_addr[fault_count] = numbers[0];
+                    fault_bit[fault_count] = numbers[1];
+                    fault_value[fault_count] = numbers[2];
+                    fault_coupled[fault_count] = field == 4;
+                    fault_aggressor[fault_count] = (field == 4) ? numbers[3] : 0;
+                    fault_count = fault_count + 1;
+                end
+            end
+        end
+    end
+
+    function [63:0] faulty_read;
+        input [7:0]  address;
+        input [63:0] data;
+        integer      entry;
+        begin
+            faulty_read = data;
+            for (entry = 0; entry < fault_count; entry = entry + 1)
+                if (!fault_coupled[entry] && fault_addr[entry] == address)
+                    faulty_read[fault_bit[entry]] = fault_value[entry];
+        end
+    endfunction
+
+    integer fault;
 
     // A write replaces the word and the read returns the old one. Unknown
     // control in an access spoils the whole array, like the kit model.
@@ -26,9 +164,15 @@ module fakeram_256x64 (
                     mem[word] <= {64{1'bx}};
                 rd_out <= {64{1'bx}};
             end else begin
-                if (we_in)
+                if (we_in) begin
                     mem[addr_in] <= wd_in;
-                rd_out <= mem[addr_in];
+                    for (fault = 0; fault < fault_count; fault = fault + 1)
+                        if (fault_coupled[fault] && fault_aggressor[fault] == addr_in
+                            && mem[addr_in][fault_bit[fault]] === 1'b1
+                            && wd_in[fault_bit[fault]] === 1'b0)
+                            mem[fault_addr[fault]][fault_bit[fault]] <= fault_value[fault];
+                end
+                rd_out <= (fault_count == 0) ? mem[addr_in] : faulty_read(addr_in, mem[addr_in]);
             end
         end else
             rd_out <= {64{1'bx}};
