@@ -37,37 +37,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched in placement order after placement"
 
-# port budgets of the partition, from the top's placed paths to the partition pins
-# plus half the skew allowed across the hierarchy (doc/physical.rst)
+# port budgets of the partition: the worst delay of two placed tops at the partition
+# pins, plus half the skew allowed across the hierarchy and a placement spread
+# (doc/physical.rst)
 [[timing.port]]
 name = ["s_axis*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["blk_ready", "rst_n"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.33]
+input_ns = [0.0, 0.39]
 
 [[timing.port]]
-name = ["cfg_*", "bist_start"]
+name = ["cfg_*", "bist_start", "scan_en", "test_mode", "scan_in*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["blk_valid", "blk_data*", "blk_last", "blk_pending"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.18]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["blk_start_*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.31]
+output_ns = [0.0, 0.36]
 
 [[timing.port]]
-name = ["stat_*", "bist_done", "bist_fail*"]
+name = ["stat_*", "bist_done", "bist_fail*", "scan_out*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.42]
 
 # scan: 40% of the scan clock period, as at the top
 [[timing.port]]

@@ -41,8 +41,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched in placement order after placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["reg_req"]
-reason = "register port request, two-flop synchroniser into clk"

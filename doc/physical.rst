@@ -1,0 +1,318 @@
+Physical design
+===============
+
+The block is built in ASAP7 as two levels. The partition ``wfc_lane`` is built once
+and placed four times in the top ``wfc_top``, which sees it through its
+abstract (LEF and Liberty). Every figure in this chapter is taken at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, scan flops and the clock uncertainty of the
+``func`` mode. The SRAMs have only a typical view, so any figure that involves them
+is an estimate.
+
+Partition floorplan
+-------------------
+
+The samples enter at the upper-left corner of the partition (at R0) and the block
+bus leaves from the same corner, so the lane, the bus, the start pulse and the clock
+all meet there. The SRAMs stand below that corner. In the placed partition the input
+stage and the predictor fill the upper half, and the coder, the packer and the page
+buffer the lower half to the right of the SRAMs, so the data runs away from the pin
+corner and returns along the bottom to the SRAMs.
+
+Size
+~~~~
+
+=======================================  ===========  ==============================================
+Item                                     Figure       Source
+=======================================  ===========  ==============================================
+standard cells after synthesis           3,164 um2    24,100 cells, ``TAPS`` = 6
+scan flops                               +262 um2     3,594 DFFHQNx1 (0.292 um2) become SDFHx1 (0.365)
+placed cell area                         3,455 um2    with taps and the buffers of placement
+SRAMs                                    1,404.5 um2  two ``fakeram_256x64``, 16.72 by 42.0 um
+core at 54%                              8,989 um2    (3,455 + 1,404.5) / 0.54
+core                                     134.244 um   2,486 sites of 0.054 um
+                                         by 66.96 um  248 rows of 0.27 um, 2.00 times as wide as high
+outline                                  136.404 um   the core plus 1.08 um (four rows) on each side
+                                         by 69.12 um
+=======================================  ===========  ==============================================
+
+The placed utilisation is 54.07%, counting cells, taps and SRAMs over the core. The
+core follows the placed area rather than the synthesised one, because the scan swap
+and the buffers of placement come after synthesis. A change of the partition RTL
+needs the core to be sized again from the placed figure, and the top's quarters
+with it.
+
+SRAMs and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+Both SRAMs have all their pins on the left edge, on M4. Page A (``u_page_buffer/u_sram0``)
+is mirrored (MY) and placed at the lower-left corner of the core, page B
+(``u_page_buffer/u_sram1``) stays at R0, 14.04 um further right. Their pin edges face
+each other across that channel, which holds the page buffer's SRAM side. Above the
+SRAMs about 24 um of the core stay free for the pin corner and the input stage. The
+channel width places every M5 strap
+inside the supply bars of both SRAMs, so that no strap ends on a bar edge without a
+via.
+
+Rows are cut 2.16 um to each side and 1.08 um above and below each SRAM. The
+keep-outs stay narrow, because the SRAM inputs need hold buffers close to their pins
+once the clock tree is built. Taps (``TAPCELL_ASAP7_75t_L``) stand at 25 um in every
+row and as end caps.
+
+Pins
+~~~~
+
+===============================================  ==========  ============================================
+Ports                                            Edge        Span
+===============================================  ==========  ============================================
+``clk``, ``rst_n``, ``s_axis_*``                 left, M4    the top 8 um
+``blk_*`` (bus, start pulse, pending, ready)     top, M5     the left 24 um
+``cfg_*``, ``stat_*``, ``bist_*``, ``scan_*``,   left, M4    from the SRAMs' top edge to the corner group
+``test_mode``
+===============================================  ==========  ============================================
+
+The pin placer sets the order inside each span, at least three tracks apart.
+
+Routing and supply
+~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M6, the clock on M4 to M6. The supply grid has rails on M1
+and M2, straps of 0.12 um on M5 and of 0.288 um on M6, both at a pitch of 5.4 um.
+The M6 straps are the partition's supply pins, which the top joins from M7. The
+SRAMs' supply bars on M4 are joined by the M5 straps that cross them.
+
+Top floorplan
+-------------
+
+The outline is an L around the front end's receive transport, which fills the
+top-right quarter. OpenROAD takes only a rectangular die, so the die is the full
+rectangle and that quarter (the notch) is a hard placement blockage and a routing
+obstruction on every routing and cut layer. Its rows are removed, and the supply
+grid leaves it empty. The inner corner of the L is the lower-left corner of the
+notch.
+
+Size
+~~~~
+
+A quarter holds two partitions and the channel between them, a 4.32 um gap to the
+quarter line at the inner corner and a 4.32 um margin to the die edge.
+
+==================  ===========================================  ==========
+Item                Derivation                                   Figure
+==================  ===========================================  ==========
+quarter width       136.404 + 4.32 + 4.32                        145.044 um
+quarter height      2 x 69.12 + 10.8 + 4.32 + 4.32               157.68 um
+die                 two quarters each way                        290.088 um
+                                                                 by 315.36 um
+core                the die less 2.16 um on each side
+notch               x from 145.044 um, y from 157.68 um
+==================  ===========================================  ==========
+
+The channel between the partitions of a pair is 10.8 um, below the 12 um limit.
+
+Placement
+~~~~~~~~~
+
+Each partition is turned so that its pin corner faces the inner corner of the L.
+
+========================  ==================  ===========  ==================================
+Instance                  Quarter             Orient.      Pin corner
+========================  ==================  ===========  ==================================
+``u_lane0``               upper left, upper   R180         10.8 um channel plus one partition
+                                                           height above the inner corner
+``u_lane1``               upper left, lower   R180         4.3 um from the inner corner
+``u_lane2``               lower right, upper  R0           4.3 um from the inner corner
+``u_lane3``               lower right, lower  R0           one partition height plus the
+                                                           channel below the inner corner
+``u_out_buffer/u_bank0``  lower left          MY           on the bottom edge
+``u_out_buffer/u_bank1``  lower left          R0           on the bottom edge, 17.28 um right
+                                                           of bank 0
+``u_index/u_sram``        lower left          MY           left of the merge, pins facing it
+========================  ==================  ===========  ==================================
+
+The output buffer banks stand on the bottom edge of the lower-left quarter with
+their pin edges facing each other across the buffer logic, centred at 60% of the
+quarter width, above the output stream pins. The index SRAM stands in the upper
+half of that quarter, 4.32 um below the quarter line and 64.8 um left of the inner
+corner, with its pin edge towards the inner corner. The placer puts the merge around
+it and the timebase between it and the inner corner. It also pulls the TAP to the
+inner corner, next to the partitions' ``test_mode`` pins, although its own pins are
+on the left edge. Its paths run on the 20 ns test clock, and a region can hold it on
+the left if routing needs that.
+
+Pins
+~~~~
+
+=====================================  ============================  =========================================
+Ports                                  Edge                          Place
+=====================================  ============================  =========================================
+``clk``                                vertical notch edge, M4       1 um above the inner corner
+``rst_n``                              horizontal notch edge, M5     1 um right of the inner corner
+``s_axis1_*``, ``s_axis0_*``           vertical notch edge, M4       next to the pin corners of ``u_lane1``
+                                                                     and ``u_lane0``
+``s_axis2_*``, ``s_axis3_*``           horizontal notch edge, M5     next to the pin corner of ``u_lane2``
+``m_axis_*``                           bottom                        below the output buffer banks
+``reg_*``                              left                          10 to 60 um
+``tck``, ``tms``, ``tdi``, ``tdo``,    left                          70 um to 10 um below the quarter line
+``trst_n``, ``scan_*``
+=====================================  ============================  =========================================
+
+Lane, clock and reset pins lie inside the rectangular die, on the edges of the notch,
+and are placed by location. Lane 3 runs about 85 um down the boundary of the
+lower-right quarter to ``u_lane3``.
+
+Routing and supply
+~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 (the clock on M4 to M7), and M8 and M9 carry only the
+supply grid.
+
+=======  ==========  =========  ==============================================
+Layer    Width       Pitch      Role
+=======  ==========  =========  ==============================================
+M1, M2   0.018 um    0.54 um    rails
+M5       0.12 um     5.4 um     straps over the top's own cells
+M6       0.288 um    5.4 um     straps over the top's own cells
+M7       0.544 um    10.8 um    straps over everything, joining the partitions'
+                                M6 pins
+M8       1.6 um      50 um      one strap of each rail per 50 um
+M9       1.6 um      50 um      one strap of each rail per 50 um, under the
+                                bumps
+=======  ==========  =========  ==============================================
+
+The grid is laid out for bumps on M9 at 50 um for each rail, VSS 25 um from VDD. The vias between
+M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um,
+because the grid generator's default arrays there break the via spacing rules. The
+grid only has to exist and connect at this stage, and its drop has not been analysed.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition, so each boundary path is
+one cycle between a top register (or a top pin) and a partition register, plus the
+top route. The partition's port delays in ``constraints/wfc_lane/func.sdc`` and
+``mbist.sdc`` are the top's share of that cycle. Each is the worst delay that a
+placed top showed at the partition pins over the four copies, plus 50 ps for half
+of the skew allowed across the hierarchy and 50 ps for the spread between
+placements, rounded up to 10 ps.
+
+==============================================  ========  ========  ========  ============================
+Ports                                           top-04    top-06    Budget    Top end
+==============================================  ========  ========  ========  ============================
+``s_axis_*`` (in)                               461.4 ps  495.0 ps  600 ps    pin on the notch edge, 375 ps
+                                                                              outside
+``blk_ready``, ``rst_n`` (in)                   276.4 ps  281.8 ps  390 ps    merge, lane reset stage
+``cfg_*``, ``bist_start``, ``scan_en``,         444.7 ps  387.6 ps  550 ps    register file, BIST control,
+``test_mode``, ``scan_in`` (in)                                               scan pins
+``blk_valid``, ``blk_data``, ``blk_last``,      122.7 ps  142.7 ps  250 ps    merge bus registers
+``blk_pending`` (out)
+``blk_start_*`` (out)                           255.4 ps  115.7 ps  360 ps    timebase start registers
+``stat_*``, ``bist_done``, ``bist_fail*``,      242.4 ps  315.7 ps  420 ps    register file, BIST control
+``scan_out`` (out)
+==============================================  ========  ========  ========  ============================
+
+The top delay of an input is its arrival at the partition pin, that of an output is
+the route to the top register plus its setup time, both at SS with ideal clocks in
+a placed top (runs top-04 and top-06). The lanes have 941 - 375 - 28.2 = 537.8 ps
+inside the chip before derates, and lane 3 uses about 90 ps of them on its 85 um
+to ``u_lane3``. The partition keeps 941 - 600 - 28.2 = 312.8 ps for a lane input.
+The plan's route lengths (80 um at the pin corner) hold for the lanes and the bus,
+but the placer puts the reset stage, the start registers of the timebase and the
+BIST request register inside their units, up to about 250 ps of route away.
+
+Every minimum delay is 0, and hold across the boundary is left to the flat timing of
+both levels. Inputs are driven by a BUFx4 and outputs load 10 fF, the first repeater
+of the top route and its wire. In ``shift`` and ``capture`` every port has 40% of the
+10 ns scan clock period outside.
+
+Scan flops
+----------
+
+Synthesis maps every flop to DFFHQN (DFFHQx4 is barred, since it has no scan twin).
+After the floorplan the flow rebuilds each DFFHQN as the SDFH of the same size and
+threshold voltage, so that placement and its timing see the scan flops. SDFH has
+only QN, like the flop it replaces, so the logic does not change. SE takes
+``scan_en``. Until the chains are stitched, SI takes the flop's own QN, which gives
+every QN the load of one scan input as in a chain. The TAP registers and the
+asynchronously reset flops of the reset synchronisers stay plain.
+
+Rebuilding a flop deletes its pins, and OpenSTA then drops them from every
+exception that names them, so a bound whose ``-to`` pins were all deleted would
+cover every path of its clock. The swap therefore reads the constraints again once
+the flops are rebuilt.
+
+Flow
+----
+
+The flow is ORFS, driven by the ``Makefile`` at the root with one configuration per
+level (``flow/LEVEL/config.mk``). Each stage saves its database under
+``build/LEVEL/orfs``, so a stage restarts from the one before. A change of a
+level's settings, scripts or constraints restarts its stages from synthesis or the
+floorplan. ``THREADS`` (default 4) sets the thread count of every tool run.
+
+========================  ==============================================================
+Target                    Result
+========================  ==============================================================
+``synth-lane``            ``build/wfc_lane/synth.v``
+``floorplan-lane``        floorplan, SRAMs, taps, supply grid, scan flops
+``place-lane``            global and detailed placement, ``build/wfc_lane/placed.odb``
+``timing-lane``           placed timing by unit, utilisation and SLVT share
+``abstract-lane``         ``build/wfc_lane/views``: LEF and slow, typical and fast Liberty
+``check-floorplan-lane``  ``scripts/check_floorplan.tcl`` on the placed partition
+``synth-top`` and so on   the same for ``wfc_top``, with the partition's abstract
+``ci-place``              the partition through global placement, then every mode's
+                          constraints, its macros and supplies on that database
+========================  ==============================================================
+
+The flow is timed with ``constraints/LEVEL/func.sdc``, so ``scan_en`` is held low
+through placement. At 941 ps the shift paths would size the scan enable tree for a
+shift that runs at 10 ns. Port buffering and the design repair leave nets under case
+analysis alone, so after the design repair the flow frees ``scan_en`` and
+``test_mode`` (``TEST_CONTROLS``) for one more design repair, which buffers their
+fanout of up to 5,600 pins, and holds them again. The clock stage has to free
+``scan_en`` before it repairs hold, so that the shift paths get hold buffers.
+
+Synthesis runs at 941 ps at the slow corner, hierarchically, with LVT, RVT and SLVT
+cells (LVT first, which gives the flops and clock buffers), without the adder map
+and without the generic ABC pass inside synthesis. After the design repair of
+placement, the flow repairs setup before legalisation, and it joins the supplies of
+every cell that placement adds. The timing views of the partition are written one
+corner per session, from ``constraints/wfc_lane/func.sdc`` without the driving cell
+on ``clk``, because the timing model writer would add that cell's delay to every arc.
+
+``ci-place`` fails on an unconstrained endpoint (``check_setup``), a constraint that
+matches nothing, a macro that is unplaced, outside the core or overlapping another,
+and a supply pin that is not on its net or a grid that does not reach every pin.
+
+Placed results
+--------------
+
+These figures are at SS after detailed placement, with ideal clocks. The SRAM paths
+rest on typical views, and the top sees each partition through its placed abstract,
+so both are estimates.
+
+====================================  ============  ============  ===============
+Figure                                ``wfc_lane``  ``wfc_top``   Target
+====================================  ============  ============  ===============
+worst setup slack                     +130.5 ps     +5.2 ps       -47 ps
+total negative slack                  0             0
+worst hold slack, ideal clocks        +10.0 ps      -6.8 ps       after the tree
+utilisation over the core             54.07%        51.50%        54% +/- 1
+                                                                  (partition)
+placed cell area                      3,455.5 um2   4,547.5 um2
+instances                             24,474        34,379
+SLVT share of instances               21.7%         14.6%         35% at most
+channel between partitions                          10.80 um      12 um at most
+====================================  ============  ============  ===============
+
+The top's utilisation counts the four partitions and the three SRAMs as macros. The
+worst partition path is ``rst_n`` into the page buffer. The worst top path is the
+merge's header time: from ``u_merge/slot[0].state`` through the choice of the slot
+that reads the time (``time_taken``), the select buffering and the 32-entry read of
+the ``u_timebase`` start time table, into ``u_merge/slot[0].block_time``. The setup
+repair of placement brings it to +5.2 ps. The paths into and out of every partition copy have
+at least 295 ps of slack at the top. ``scripts/check_floorplan.tcl`` passes on
+both placed databases, and ``signoff run --early`` passes its constraint, exception
+and tap checks on both.
+
+Not yet checked: the clock tree, hold, routing and DRC, the supply drop, and the
+scan chains, which are stitched after placement.

@@ -1,0 +1,2 @@
+# buffers added by placement and its repairs come without supply connections
+global_connect

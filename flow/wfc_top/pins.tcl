@@ -1,0 +1,47 @@
+# Lanes, clock and reset sit on the notch's two inner edges, inside the rectangular die, so they are placed
+# by location. Lanes 0 and 1 use the vertical edge (M4) and lanes 2 and 3 the horizontal one (M5), each
+# next to the pin corner of its partition. The other interfaces are left to the pin placer, by side.
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set inner_x [expr {([$die xMin] + [$die xMax]) / 2 / $microns}]
+set inner_y [expr {([$die yMin] + [$die yMax]) / 2 / $microns}]
+set lane_height [expr {[[[$block findInst u_lane0] getMaster] getHeight] / $microns}]
+set gap 4.32
+set channel 10.8
+
+proc lane_ports {lane} {
+    return [lmap port [get_ports [list s_axis${lane}_tvalid s_axis${lane}_tdata* s_axis${lane}_tid*]] {get_full_name $port}]
+}
+
+proc place_row {names layer x y step_x step_y size} {
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+        set x [expr {$x + $step_x}]
+        set y [expr {$y + $step_y}]
+    }
+}
+
+# pin centres 0.096 um inside the notch edge, so that the 0.192 um shapes end on it
+set vertical_x [expr {$inner_x - 0.096}]
+set horizontal_y [expr {$inner_y - 0.096}]
+set along {0.192 0.024}
+set across {0.024 0.192}
+
+place_row clk M4 $vertical_x [expr {$inner_y + 1.0}] 0 0.192 $along
+place_row rst_n M5 [expr {$inner_x + 1.0}] $horizontal_y 0.192 0 $across
+place_row [lane_ports 1] M4 $vertical_x [expr {$inner_y + $gap + 0.5}] 0 0.192 $along
+place_row [lane_ports 0] M4 $vertical_x [expr {$inner_y + $gap + $lane_height + $channel + 0.5}] 0 0.192 $along
+place_row [lane_ports 2] M5 [expr {$inner_x + $gap + 0.5}] $horizontal_y 0.192 0 $across
+place_row [lane_ports 3] M5 [expr {$inner_x + $gap + 6.0}] $horizontal_y 0.192 0 $across
+
+# output stream below the buffer banks, register port, TAP and scan on the left edge
+
+set stream [lmap port [get_ports m_axis_*] {get_full_name $port}]
+set register_port [lmap port [get_ports reg_*] {get_full_name $port}]
+set test [lmap port [get_ports {tck tms tdi tdo trst_n scan_*}] {get_full_name $port}]
+
+set stream_middle [expr {0.6 * $inner_x}]
+set_io_pin_constraint -pin_names $stream -region bottom:[expr {$stream_middle - 24}]-[expr {$stream_middle + 24}]
+set_io_pin_constraint -pin_names $register_port -region left:10-60
+set_io_pin_constraint -pin_names $test -region left:70-[expr {$inner_y - 10}]

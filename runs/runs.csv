@@ -1,0 +1,19 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane-01,wfc_lane,detailed placement,+168.2,0.0,+10.0,0.54% of tiles (placer),not run,2816.2
+ci-01,wfc_lane,global placement,,,,,not run,
+lane-02,wfc_lane,detailed placement,+189.1,0.0,+10.1,0.98% of tiles (placer),not run,2817.0
+top-01,wfc_top,detailed placement,-69.2,-3727.9,-8.4,15.09% of tiles (placer),not run,4535.2
+lane-03,wfc_lane,detailed placement,+180.1,0.0,+10.1,0.98% of tiles (placer),not run,2816.3
+top-02,wfc_top,detailed placement,-8.7,-82.8,-14.1,15.33% of tiles (placer),not run,4501.9
+top-03,wfc_top,timing repair in placement (stopped),,,,,not run,
+lane-04,wfc_lane,detailed placement,+158.9,0.0,+10.1,1.60% of tiles (placer),not run,2808.5
+top-04,wfc_top,detailed placement,+2.2,0.0,-8.0,15.27% of tiles (placer),not run,4492.2
+lane-05,wfc_lane,detailed placement,+160.9,0.0,+10.2,1.68% of tiles (placer),not run,2809.9
+top-05,wfc_top,global route,+12.3,0.0,-7.9,0 (global route),not run,4491.5
+lane-06,wfc_lane,detailed placement,+170.4,0.0,+10.0,0.78% of tiles (placer),not run,3448.9
+lane-07,wfc_lane,detailed placement,+173.9,0.0,+10.0,0.42% of tiles (placer),not run,3455.2
+top-06,wfc_top,detailed placement,+8.6,0.0,-7.0,19.09% of tiles (placer),not run,4546.5
+lane-08,wfc_lane,detailed placement,+130.5,0.0,+10.0,0.38% of tiles (placer),not run,3455.5
+top-07,wfc_top,detailed placement,+5.2,0.0,-6.8,18.98% of tiles (placer),not run,4547.5
+ci-02,wfc_lane,global placement,,,,,not run,
+lane-r01,wfc_lane,detailed route (stock clock tree),,,repaired at global route,0 (global route),0 (router),3455.5
