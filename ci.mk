@@ -23,3 +23,11 @@ ci-early: ci-place synth-top
 	signoff run signoff/wfc_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/top-early
 
 ci-floorplan: check-floorplan-lane
+
+# layout pictures of the placed levels, committed under doc/images
+.PHONY: images
+images:
+	IMAGE_DB=$(TOP)/placed.odb IMAGE_FILE=doc/images/wfc_top_placed.png IMAGE_RESOLUTION=0.4 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash scripts/layout_image.tcl
+	IMAGE_DB=$(LANE)/placed.odb IMAGE_FILE=doc/images/wfc_lane_placed.png IMAGE_RESOLUTION=0.2 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash scripts/layout_image.tcl

@@ -12,7 +12,34 @@ memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 
 ![wfc_top placed](doc/images/wfc_top_placed.png)
 
-STATUS_TABLE
+## Status
+
+The specification, the reference model, the RTL of both levels, the self-checking
+testbench, the constraints of every mode and the flow through placement are done.
+Both levels are placed at 941 ps within their timing targets. The clock trees,
+scan stitching, routing, GDS and the full `signoff run` of each level are not done,
+so nothing is signed off. RTL freeze is not declared. The figures below come from
+commit b102cd1; open items stand in `signoff/pending`.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
+| Setup, `wfc_lane`, placed | worst slack at least -47 ps at SS with OCV | +130.5 ps (ideal clocks, no extraction) | runs/lane-08 |
+| Setup, `wfc_top`, placed | worst slack at least -47 ps at SS with OCV | +5.2 ps (ideal clocks, no extraction) | runs/top-07 |
+| Setup and hold after routing, every mode and corner | no negative slack | not run | |
+| Partition utilisation | 54% | 54.07% | runs/lane-08 |
+| Channel between partitions | at most 12 um | 10.8 um | runs/top-07 |
+| SLVT share | at most 35% of instances | 21.7% (`wfc_lane`), 14.6% (`wfc_top`), placed | runs/lane-08, top-07 |
+| Cells, `wfc_lane` | planned 25,000 | 24,102 synthesised (`TAPS` = 6) | runs/taps |
+| Cells, `wfc_top` own | planned 13,000, ceiling 26,000 | 30,190 synthesised, over the ceiling | runs/top-07 |
+| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 24 of 30 and 18 of 20 | `signoff run --only mutants` |
+| Skew across the hierarchy | 100 ps | not run (no clock tree) | |
+| Static IR drop | 2.0% top, 0.4% partition | not run | |
+| Scan | six chains per partition, within 5% | flops swapped to scan flops, chains not stitched | |
+| Routing | partition M1 to M6, top to M7 | partition routed once with the stock clock tree, no violation, not signed off | runs/lane-r01 |
+
+All SRAM timing rests on the kit's typical-only views, so every figure that
+involves an SRAM is an estimate.
 
 ## Documents
 
@@ -24,6 +51,7 @@ STATUS_TABLE
 | `doc/physical.rst` | floorplans, budgets and their derivations |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/model.rst` | the reference model and the generated cases |
+| `doc/integration.rst` | notes for chip integration |
 | `runs/` | the table of flow runs and a record of each run that decided something |
 
 ## Tools
