@@ -14,8 +14,8 @@ ci-units:
 	bash scripts/xcheck.sh
 
 ci-function:
-	signoff run signoff/wfc_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/lane
-	signoff run signoff/wfc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
+	signoff run signoff/wfc_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane
+	signoff run signoff/wfc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top
 
 # the partition on its globally placed database, the top on its synthesised netlist
 ci-early: ci-place synth-top

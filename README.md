@@ -32,6 +32,7 @@ commit b102cd1; open items stand in `signoff/pending`.
 | SLVT share | at most 35% of instances | 21.7% (`wfc_lane`), 14.6% (`wfc_top`), placed | runs/lane-08, top-07 |
 | Cells, `wfc_lane` | planned 25,000 | 24,102 synthesised (`TAPS` = 6) | runs/taps |
 | Cells, `wfc_top` own | planned 13,000, ceiling 26,000 | 30,190 synthesised, over the ceiling | runs/top-07 |
+| Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 24 of 30 and 18 of 20 | `signoff run --only mutants` |
 | Skew across the hierarchy | 100 ps | not run (no clock tree) | |
 | Static IR drop | 2.0% top, 0.4% partition | not run | |
@@ -69,7 +70,7 @@ make ci
 ```
 
 `.ci/run` calls it. It runs the model tests, the unit benches, `signoff run
---only lock,design,bench,mutants` at both levels, the flow of `wfc_lane` through
+--only lock,design,bench,coverage,mutants` at both levels, the flow of `wfc_lane` through
 global placement with its checks, `signoff run --early` on both levels, and the
 floorplan check.
 
