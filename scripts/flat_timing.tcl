@@ -1,0 +1,264 @@
+# flat timing of wfc_top with the partition's netlist in its four places, run as: sta -no_init -exit scripts/flat_timing.tcl
+# inputs by environment: FLAT_TOP_NETLIST, FLAT_LANE_NETLIST, and FLAT_TOP_PARASITICS and FLAT_LANE_PARASITICS, each a folder of slow.spef and fast.spef
+
+set out build/scripts/flat_timing
+set modes {func shift capture mbist}
+set corners {slow fast}
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set top_netlist [setting FLAT_TOP_NETLIST build/wfc_top/synth.v]
+set lane_netlist [setting FLAT_LANE_NETLIST build/wfc_lane/synth.v]
+set top_parasitics [setting FLAT_TOP_PARASITICS ""]
+set lane_parasitics [setting FLAT_LANE_PARASITICS ""]
+
+if {![info exists ::env(FLAT_SESSION)]} {
+
+    file mkdir $out
+    set problems {}
+    foreach file [list $top_netlist $lane_netlist] {
+        if {![file isfile $file]} {
+            lappend problems "no netlist $file"
+        }
+    }
+    foreach folder [list $top_parasitics $lane_parasitics] {
+        foreach corner $corners {
+            if {$folder ne "" && ![file isfile $folder/$corner.spef]} {
+                lappend problems "no $folder/$corner.spef"
+            }
+        }
+    }
+    if {[llength $problems]} {
+        puts "flat_timing: FAIL [join $problems {, }]"
+        exit 1
+    }
+
+    # A module that both synthesised levels keep (an SRAM wrapper) is renamed in the partition's copy,
+    # since the linker would otherwise give both levels one of the two.
+    set channel [open $top_netlist]
+    set top_modules [regexp -all -inline -line {^module\s+[^\s(]+} [read $channel]]
+    close $channel
+    set channel [open $lane_netlist]
+    set text [read $channel]
+    close $channel
+    set lane_modules [regexp -all -inline -line {^module\s+[^\s(]+} $text]
+    foreach declaration $top_modules {
+        regexp {^module\s+(\S+)} $declaration -> name
+        if {$name ne "wfc_lane" && $declaration in $lane_modules} {
+            set quoted [regsub -all {\W} $name {\\&}]
+            regsub -all -line "^(module\\s+|\\s+)${quoted}(?=\[\\s(\])" $text "\\1lane_$name" text
+        }
+    }
+    set channel [open $out/lane.v w]
+    puts -nonewline $channel $text
+    close $channel
+
+    # one session for each mode and corner, four at a time
+    set sessions {}
+    foreach corner $corners {
+        foreach mode $modes {
+            lappend sessions $mode $corner
+        }
+    }
+    set results {}
+    while {[llength $sessions]} {
+        set running {}
+        foreach {mode corner} [lrange $sessions 0 7] {
+            set ::env(FLAT_SESSION) 1
+            set ::env(FLAT_MODE) $mode
+            set ::env(FLAT_CORNER) $corner
+            set ::env(FLAT_LANE_COPY) $out/lane.v
+            set log $out/$mode.$corner.log
+            lappend running $mode $corner $log [open "|timeout 1800 sta -no_init -no_splash -threads 1 -exit [info script] >& $log" w]
+        }
+        set sessions [lrange $sessions 8 end]
+        foreach {mode corner log channel} $running {
+            catch {close $channel}
+            set channel [open $log]
+            set found [regexp -line -inline {^FLAT .*$} [read $channel]]
+            close $channel
+            if {[llength $found] != 1} {
+                dict set results $mode,$corner {}
+            } else {
+                dict set results $mode,$corner [lrange [lindex $found 0] 3 end]
+            }
+        }
+    }
+
+    # figures and verdict
+    set tree 1
+    set wires "not known"
+    set unmeasured 0
+    set failures {}
+    set notes {}
+    puts [format "%-8s %-5s %10s %10s %10s %12s" mode corner setup_ps hold_ps skew_ps boundary_hold]
+    foreach corner $corners {
+        foreach mode $modes {
+            set figures [dict get $results $mode,$corner]
+            if {![llength $figures]} {
+                puts [format "%-8s %-5s did not finish, see %s" $mode $corner $out/$mode.$corner.log]
+                lappend failures "$mode $corner did not finish"
+                continue
+            }
+            lassign $figures setup hold skew boundary tree sinks nets wires
+            puts [format "%-8s %-5s %10s %10s %10s %12s" $mode $corner $setup $hold $skew $boundary]
+            if {$setup < 0} {
+                lappend failures "setup $mode $corner $setup ps"
+            }
+            if {$hold < 0} {
+                lappend failures "hold $mode $corner $hold ps"
+            }
+            if {$skew eq "none"} {
+                set unmeasured 1
+            } elseif {$skew > 100.0} {
+                lappend failures "skew $mode $corner $skew ps over 100"
+            }
+            if {$mode in {shift capture} && $corner eq "fast"} {
+                if {$boundary eq "none"} {
+                    lappend failures "boundary hold $mode fast: no path found"
+                } elseif {$boundary < 0} {
+                    lappend failures "boundary hold $mode fast $boundary ps"
+                }
+            }
+        }
+    }
+    if {$unmeasured} {
+        lappend failures "skew not measured"
+    }
+    if {!$tree} {
+        lappend notes "no clock tree ($sinks register clock pins on $nets clock nets), so clocks are ideal and skew is not measured"
+    }
+    lappend notes "wires: $wires"
+    foreach note $notes {
+        puts "note: $note"
+    }
+    if {[llength $failures]} {
+        puts "flat_timing: FAIL [join $failures {, }]"
+        exit 1
+    }
+    puts "flat_timing: PASS on $top_netlist with $lane_netlist"
+    exit 0
+}
+
+# one mode at one corner
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+    foreach file [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                      OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                      SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+        read_liberty $library/asap7sc7p5t_$file
+    }
+}
+
+# the kit has only a typical view of the SRAMs, which the SDC derates twice as much
+read_liberty $library/fakeram_256x64.lib
+read_liberty $library/fakeram_256x128.lib
+
+read_verilog $top_netlist
+read_verilog $::env(FLAT_LANE_COPY)
+link_design wfc_top
+
+if {$top_parasitics ne ""} {
+    read_spef $top_parasitics/$corner.spef
+}
+if {$lane_parasitics ne ""} {
+    foreach instance $lane_instances {
+        read_spef -path $instance $lane_parasitics/$corner.spef
+    }
+}
+if {$top_parasitics ne "" && $lane_parasitics ne ""} {
+    set wires "extracted parasitics of both levels"
+} elseif {$top_parasitics ne "" || $lane_parasitics ne ""} {
+    set wires "parasitics of one level only, the other with ideal wires"
+} else {
+    set wires "ideal wires, no parasitics read"
+}
+
+# A built tree drives its registers through many small leaf nets, while an unbuilt one gives each
+# clock gate's registers a single net.
+set clock_pins [all_registers -clock_pins]
+set clock_nets [dict create]
+foreach pin $clock_pins {
+    dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set sinks [llength $clock_pins]
+set nets [dict size $clock_nets]
+set tree [expr {$nets > 0 && $sinks <= 64 * $nets}]
+
+set ::clock_tree_built $tree
+read_sdc constraints/wfc_top/$mode.sdc
+
+# Every clock gate is open in the test modes (by test_mode in shift and capture, by the BIST request in
+# mbist), but OpenSTA passes no edge through an ICG whose ENA or SE is held at 1 by case analysis, which
+# would leave the registers behind it untimed. A generated clock on each gate's output times them.
+set gated 0
+if {$mode ne "func"} {
+    foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+        set name [get_full_name $gate]
+        create_generated_clock -name open_gate_$gated -source [get_pins $name/CLK] -master_clock clk -add \
+            -divide_by 1 [get_pins $name/GCLK]
+        incr gated
+    }
+}
+puts "generated clocks on $gated open clock gates"
+
+# The SDC bounds the core clock's crossings into tck and reg_clk to one core period. The generated clocks
+# fall outside those bounds, so their crossings get the same bound here.
+if {$gated} {
+    set open_gates [get_clocks open_gate_*]
+    set asynchronous [get_clocks -quiet {reg_clk tck}]
+    set_max_delay 941 -ignore_clock_latency -from $open_gates -to $asynchronous
+    set_false_path -hold -from $open_gates -to $asynchronous
+    set_max_delay 941 -ignore_clock_latency -from $asynchronous -to $open_gates
+    set_false_path -hold -from $asynchronous -to $open_gates
+}
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
+
+set setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
+set hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_checks -path_delay max -group_path_count 3 -format end > $out/$mode.$corner.setup.rpt
+report_checks -path_delay min -group_path_count 3 -format end > $out/$mode.$corner.hold.rpt
+
+# skew over every register that the core clock reaches, partitions included
+set skew none
+if {$tree} {
+    set core_clocks [get_clocks -quiet {clk open_gate_*}]
+    report_clock_latency -clocks $core_clocks > $out/$mode.$corner.latency.rpt
+    set channel [open $out/$mode.$corner.latency.rpt]
+    set text [read $channel]
+    close $channel
+    set earliest {}
+    set latest {}
+    foreach {line early late} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $text] {
+        lappend earliest $early
+        lappend latest $late
+    }
+    if {[llength $earliest]} {
+        set skew [format %.1f [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]]
+    }
+}
+
+# hold of the paths that cross a partition pin
+set boundary none
+set crossing [find_timing_paths -path_delay min -through [get_pins -quiet [lmap instance $lane_instances {string cat $instance/*}]] -group_path_count 1]
+if {[llength $crossing]} {
+    set path [lindex $crossing 0]
+    set boundary [format %.1f [get_property $path slack]]
+    puts "worst boundary hold: [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    report_checks -path_delay min -through [get_pins [lmap instance $lane_instances {string cat $instance/*}]] \
+        -group_path_count 5 -format end > $out/$mode.$corner.boundary.rpt
+}
+
+puts "FLAT $mode $corner $setup $hold $skew $boundary $tree $sinks $nets [list $wires]"
