@@ -240,6 +240,91 @@ exception that names them, so a bound whose ``-to`` pins were all deleted would
 cover every path of its clock. The swap therefore reads the constraints again once
 the flops are rebuilt.
 
+Scan chains
+-----------
+
+The partition has six chains of 599 flops (3,594 scan flops in all), stitched right
+after global placement by ``flow/common/scan_stitch.tcl``, so that the CI checks of
+the globally placed database see them. Detailed placement then legalises the new
+cells with the others. The stitch reads the flops in horizontal bands, left to right
+and right to left in turn, and removes every stitch over 20 um by reversing a
+stretch of that order next to it (a 2-opt move within 300 flops). It tries bands of
+6 to 16 rows, keeps the order with the shortest longest stitch and cuts it into six
+equal chains. The 20 um leave 5 um of the 25 um limit for legalisation and the later
+repairs, which move the flops.
+
+Chain c starts at ``scan_in[c]`` and ends in the lockup latch ``scan_lockup_c``
+(DLLx1, open while the clock is low). The latch holds the last bit for half a cycle,
+so that the next segment at the top, on its own clock tree, still samples it after
+its own edge. The latch drives ``scan_out[c]`` through the port buffer
+``scan_output_c`` in place of the tie cell of the RTL, and ``scan_in[c]`` enters
+through the buffer ``scan_input_c``. These are the cells that port buffering gave
+most other ports (BUFx2), placed at the pins, because port buffering ran while
+``scan_in`` drove nothing and ``scan_out`` was tied low. The input buffers were
+added after run lane-12, whose database has the output buffers only.
+
+Every SDFH drives the inverse of its scan input, so the bits alternate in polarity
+along a chain. No chain may end on the first stage of a synchroniser, and the
+partition has none.
+
+``scan_out`` leaves the latch half a cycle after the other outputs, so the
+functional and MBIST constraints check only its hold. It is read only while
+shifting, which ``shift.sdc`` times at 10 ns.
+
+``scripts/scan_chains.tcl`` traces the chains in a database from each ``scan_in``
+through the scan inputs, across any hold buffer, to the latch on ``scan_out``. It
+checks that every scan flop is on exactly one chain, the lengths (within 5% of the
+mean), the longest stitch between flop centres (25 um at most, ports aside), the
+latch at each end and the end flop. On the final database it also writes the
+hand-off description ``build/wfc_lane/views/wfc_lane_chains.txt``: a line for each
+chain, then for each flop its chain, its position from ``scan_in``, whether its QN
+is the inverse of the bit shifted in (1) or equal to it (0), and its name.
+``scripts/scan_shift.sh`` shifts through every chain of the final netlist and holds
+the chains it traces there to this description.
+
+Clock tree
+----------
+
+The tree is built by the flow's tree builder from the ``clk`` pin for the 941 ps
+clock, after the chains are stitched, so the lockup latches are sinks too. Three
+settings differ from the stock flow.
+
+* The SRAM clock pins are taken off the clock net before the tree is built and
+  joined to the nearest leaf of the register tree after it. Left on the net, they
+  get a tree of their own, clocked apart from the registers that write and read
+  them.
+* The clock wire is estimated with the resistance and capacitance of M5, the
+  middle of the clock layers M4 to M6. The platform's default for clock nets
+  (51 ohm/um) suits the thin layers.
+* The flow's own repair after the tree is skipped. Instead, the constraints are
+  read again with the tree built, so that every port delay counts from the mean
+  clock arrival, and setup and then hold are repaired at the slow and the fast
+  corner before the cells are legalised again.
+
+Hold is repaired with ``scan_en`` and ``test_mode`` free, so that the shift paths
+and the SRAM bypass of the capture mode get their buffers. Setup is repaired with
+both held, and while hold is repaired the paths from ``scan_en`` get ten cycles of
+setup with their hold check on the same edge, because setup at 941 ps would refuse
+the hold buffers of the scan enable tree (run lane-09). Hold is repaired to 10 ps
+beyond the 10 ps of clock uncertainty, which leaves room for the 4 to 6 ps by which
+flat timing across the hierarchy can find hold inside a partition worse than the
+partition timed alone.
+
+Figures of run lane-11 after the tree, with placement parasitics, at the flops and
+latches:
+
+=====================================  ============  ============
+Figure                                 SS            FF
+=====================================  ============  ============
+insertion delay, shortest to longest   182 to 241    111 to 157
+                                       ps            ps
+skew                                   59 ps         46 ps
+=====================================  ============  ============
+
+The tree has 197 buffers in three or four levels, 176 of them leaves. The latest
+clock arrives at the input stage next to the pin corner. Hold repair added 815
+buffers after the tree.
+
 Flow
 ----
 
@@ -247,7 +332,8 @@ The flow is ORFS, driven by the ``Makefile`` at the root with one configuration 
 level (``flow/LEVEL/config.mk``). Each stage saves its database under
 ``build/LEVEL/orfs``, so a stage restarts from the one before. A change of a
 level's settings, scripts or constraints restarts its stages from synthesis or the
-floorplan. ``THREADS`` (default 4) sets the thread count of every tool run.
+floorplan, and a change of the clock stage's own scripts restarts the partition from
+the clock tree. ``THREADS`` (default 4) sets the thread count of every tool run.
 
 ========================  ==============================================================
 Target                    Result
@@ -256,8 +342,15 @@ Target                    Result
 ``floorplan-lane``        floorplan, SRAMs, taps, supply grid, scan flops
 ``place-lane``            global and detailed placement, ``build/wfc_lane/placed.odb``
 ``timing-lane``           placed timing by unit, utilisation and SLVT share
-``abstract-lane``         ``build/wfc_lane/views``: LEF and slow, typical and fast Liberty
-``check-floorplan-lane``  ``scripts/check_floorplan.tcl`` on the placed partition
+``abstract-lane``         ``build/wfc_lane/views``: LEF and slow, typical and fast Liberty,
+                          from the final database once it exists
+``check-floorplan-lane``  ``scripts/check_floorplan.tcl`` and ``scripts/scan_chains.tcl`` on
+                          the placed partition
+``cts-lane``              clock tree and its timing repair
+``route-lane``            global route, detailed route, filler cells
+``final-lane``            ``build/wfc_lane/final.odb`` and ``final.gds``, the chain
+                          description, and the views from the final database
+``chains-lane``           ``scripts/scan_chains.tcl`` on the final database
 ``synth-top`` and so on   the same for ``wfc_top``, with the partition's abstract
 ``ci-place``              the partition through global placement, then every mode's
                           constraints, its macros and supplies on that database
@@ -268,8 +361,7 @@ through placement. At 941 ps the shift paths would size the scan enable tree for
 shift that runs at 10 ns. Port buffering and the design repair leave nets under case
 analysis alone, so after the design repair the flow frees ``scan_en`` and
 ``test_mode`` (``TEST_CONTROLS``) for one more design repair, which buffers their
-fanout of up to 5,600 pins, and holds them again. The clock stage has to free
-``scan_en`` before it repairs hold, so that the shift paths get hold buffers.
+fanout of up to 5,600 pins, and holds them again.
 
 Synthesis runs at 941 ps at the slow corner, hierarchically, with LVT, RVT and SLVT
 cells (LVT first, which gives the flops and clock buffers), without the adder map
@@ -278,6 +370,8 @@ placement, the flow repairs setup before legalisation, and it joins the supplies
 every cell that placement adds. The timing views of the partition are written one
 corner per session, from ``constraints/wfc_lane/func.sdc`` without the driving cell
 on ``clk``, because the timing model writer would add that cell's delay to every arc.
+Views of the final database carry the tree's insertion delay and its extracted
+parasitics.
 
 ``ci-place`` fails on an unconstrained endpoint (``check_setup``), a constraint that
 matches nothing, a macro that is unplaced, outside the core or overlapping another,
@@ -314,5 +408,43 @@ at least 295 ps of slack at the top. ``scripts/check_floorplan.tcl`` passes on
 both placed databases, and ``signoff run --early`` passes its constraint, exception
 and tap checks on both.
 
-Not yet checked: the clock tree, hold, routing and DRC, the supply drop, and the
-scan chains, which are stitched after placement.
+Routed partition
+----------------
+
+The partition routes on M2 to M6 with its supply pins on M6. After detailed routing
+the flow places filler cells in every gap of the rows, writes
+``build/wfc_lane/final.odb`` and streams ``final.gds`` with the platform's layer map
+(pins on datatype 251). ASAP7 has no antenna rules, so the antenna repair of the
+flow finds nothing. These figures are sign-off's, with extracted parasitics and 5%
+OCV. Run lane-11 had every check, and lane-12, the present final database, the
+timing, clock, electrical, structure, equivalence, routing, placement and LVS
+checks:
+
+====================================  ============  ============  ============
+Figure                                lane-11       lane-12       Limit
+====================================  ============  ============  ============
+worst setup slack (``func``, SS)      +54.9 ps      +44.1 ps      0
+worst hold slack (FF)                 +3.6 ps       +2.2 ps       0
+clock skew                            40.0 ps       47.4 ps
+mean clock latency, SS                188.3 ps      190.3 ps
+cells and taps                        3,635.9 um2   3,642.1 um2
+utilisation over the core             56.07%        56.14%        54% +/- 1
+router violations                     0             0             0
+DRC markers judged                    0             not run       0
+power of the workload                 27.4 mW       not run
+static IR drop (VSS)                  1.84%         not run       0.4%
+====================================  ============  ============  ============
+
+The SRAM paths rest on typical views, so the slack figures are estimates. Two
+targets are missed. In lane-11 the clock tree and 899 hold buffers added 172 um2 to
+the placed cells, so the routed utilisation is about two points above the placed one, and the core
+has to be sized from the routed area, (3,635.9 + 1,404.5) / 0.54 = 9,334 um2, with
+the top's quarters. The static drop lies in the M1 and M2 rails and the via stacks
+down from the M5 straps, 5.4 um apart. A trial with OpenROAD's grid analysis on
+the placed database of lane-11, at the default switching activity and so above
+sign-off's figure, gave 4.84% with the present grid and 2.75% with M5 straps every
+2.7 um. Closer M5 straps alone therefore do not reach 0.4%, and the grid needs
+straps on a lower layer as well.
+
+Not yet checked: flat timing with the top, and the top built with the views of the
+routed partition.

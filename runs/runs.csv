@@ -17,3 +17,7 @@ lane-08,wfc_lane,detailed placement,+130.5,0.0,+10.0,0.38% of tiles (placer),not
 top-07,wfc_top,detailed placement,+5.2,0.0,-6.8,18.98% of tiles (placer),not run,4547.5
 ci-02,wfc_lane,global placement,,,,,not run,
 lane-r01,wfc_lane,detailed route (stock clock tree),,,repaired at global route,0 (global route),0 (router),3455.5
+lane-09,wfc_lane,clock tree (stopped in global route),+98.5,0.0,-14.4 (scan_en),,not run,
+lane-10,wfc_lane,detailed route (stopped),+97.2,0.0,+10.0,0 (global route),not run,
+lane-11,wfc_lane,final database and full sign-off,+54.9,0.0,+3.6,0 (global route),0 (router and deck),3635.9
+lane-12,wfc_lane,final database (sign-off in part),+44.1,0.0,+2.2,0 (global route),0 (router),3642.1

@@ -37,6 +37,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched in placement order after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each scan chain, before scan_out, since the chain continues at the top on another clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "the lane carries 14-bit samples in a 16-bit field, and the specification ignores bits 15:14"
+
 # port budgets of the partition: the worst delay of two placed tops at the partition
 # pins, plus half the skew allowed across the hierarchy and a placement spread
 # (doc/physical.rst)

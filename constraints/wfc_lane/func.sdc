@@ -54,3 +54,8 @@ set_input_delay {*}$outside -max 550 [get_ports {cfg_* bist_start scan_en test_m
 set_input_delay {*}$outside -min 0 [get_ports {cfg_* bist_start scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 420 [get_ports {stat_* bist_done bist_fail* scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {stat_* bist_done bist_fail* scan_out[*]}]
+
+# The lockup latch at each chain's end passes the last flop on the falling edge, so scan_out moves half a
+# cycle after the other outputs. It is read only while shifting, which the shift mode times, so setup is not
+# checked here and hold is.
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 
-# clocks are ideal until the partition has a tree, so the view carries no insertion delay yet
+# A view of the placed partition has ideal clocks, one of the routed partition its tree's insertion delay.
 set view wfc_lane_$::env(WFC_VIEW)
 write_timing_model -library_name $view $::env(VIEWS_DIR)/$view.lib
 

@@ -35,3 +35,26 @@ export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/wfc_lane/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
+
+# Scan: six chains, each ending in a lockup latch. They are stitched after global placement, so that the
+# CI checks of the globally placed database see them.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 6
+export SCAN_CLOCK = clk
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_FIRST_STAGES = *_sync*/stage1*
+
+# clock tree and routing are repaired at the slow and the fast corner, and the SRAMs have one typical view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# clock tree: the flow's own timing repair waits for the constraints of the built tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Flat timing across the hierarchy loses 4 to 6 ps of hold against the partition timed alone, so hold is
+# repaired to 10 ps beyond the constraints.
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+
+# SRAM clocks on the nearest leaf of the register tree
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+    }
+}
+foreach {name root} $::sram_clock_pins {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf [dict keys $leaves] {
+        set driver [[$block findNet $leaf] getFirstOutput]
+        if {$driver eq "NULL" || [$driver getNet] eq [$block findNet $root]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $leaf $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no leaf of the register tree for $name"
+    }
+    $pin connect [$block findNet [lindex $best 0]]
+    puts [format "clock: %s/clk on %s, %.1f um from its driver" $name [lindex $best 0] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+}
+
+# port budgets count from the mean arrival of the built tree, so the constraints are read again
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# Hold is repaired with scan_en and test_mode free, so that the shift stitches and the SRAM bypass of the
+# capture mode get their buffers too. Setup stays with them held. While hold is repaired, paths from scan_en get
+# ten cycles for setup and keep their hold check on the same edge, because shift runs at 10 ns and setup at
+# 941 ps would refuse the hold buffers of the scan enable tree.
+set held {}
+foreach name $::env(TEST_CONTROLS) {
+    set pin [sta::get_port_pin [get_ports $name]]
+    lappend held $pin [sta::pin_case_logic_value $pin]
+    unset_case_analysis $pin
+}
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_multicycle_path 9 -hold -from [get_ports scan_en]
+repair_timing_helper -hold
+unset_path_exceptions -setup -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_en]
+foreach {pin value} $held {
+    set_case_analysis $value $pin
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

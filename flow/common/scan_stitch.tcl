@@ -1,0 +1,247 @@
+# Chains are stitched in placement order: the scan flops are read in horizontal bands, left to right and
+# right to left in turn, and that order is cut into SCAN_CHAINS chains of equal length. Each chain ends in a
+# lockup latch before its scan_out port, because the next segment at the top hangs on another clock tree.
+global block
+set block [ord::get_db_block]
+set db [ord::get_db]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set chain_count $::env(SCAN_CHAINS)
+set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set first_stages {}
+if {[info exists ::env(SCAN_FIRST_STAGES)]} {
+    set first_stages $::env(SCAN_FIRST_STAGES)
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# scan flops and their centres
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $flops] < $chain_count} {
+    error "scan stitch: [llength $flops] scan flops for $chain_count chains"
+}
+
+# serpentine order over bands of rows
+
+proc serpentine {flops band_height} {
+    set bands {}
+    foreach flop $flops {
+        dict lappend bands [expr {int([lindex $flop 2] / $band_height)}] $flop
+    }
+    set order {}
+    set leftwards 0
+    foreach band [lsort -integer [dict keys $bands]] {
+        set sorted [lsort -integer -index 1 [dict get $bands $band]]
+        if {$leftwards} {
+            set sorted [lreverse $sorted]
+        }
+        lappend order {*}$sorted
+        set leftwards [expr {!$leftwards}]
+    }
+    return $order
+}
+
+proc stitch_lengths {order} {
+    set longest 0
+    set total 0
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+        set length [expr {abs([lindex $next 1] - [lindex $previous 1]) + abs([lindex $next 2] - [lindex $previous 2])}]
+        set longest [expr {max($longest, $length)}]
+        incr total $length
+    }
+    return [list $longest $total]
+}
+
+# A stitch longer than the limit is taken out by reversing a stretch of the order next to it (a 2-opt
+# move), which keeps every stitch inside the stretch and replaces the two at its ends.
+proc shorten {order limit window} {
+    set count [llength $order]
+    set xs [lmap flop $order {lindex $flop 1}]
+    set ys [lmap flop $order {lindex $flop 2}]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        for {set i 0} {$i < $count - 1} {incr i} {
+            set x1 [lindex $xs $i]
+            set y1 [lindex $ys $i]
+            set x2 [lindex $xs [expr {$i + 1}]]
+            set y2 [lindex $ys [expr {$i + 1}]]
+            set here [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+            if {$here <= $limit} {
+                continue
+            }
+            # reverse i+1..j (j after i), or j+1..i (j before i); -1 and count-1 reverse a whole end
+            set best {}
+            set first [expr {max(-1, $i - $window)}]
+            set last [expr {min($count - 1, $i + 1 + $window)}]
+            for {set j $first} {$j <= $last} {incr j} {
+                if {$j == $i || $j == $i - 1 || $j == $i + 1} {
+                    continue
+                }
+                if {$j > $i} {
+                    set a $i
+                    set b $j
+                } else {
+                    set a $j
+                    set b $i
+                }
+                # edges (a, a+1) and (b, b+1) become (a, b) and (a+1, b+1)
+                set old $here
+                set new 0
+                if {$a >= 0} {
+                    set new [expr {abs([lindex $xs $b] - [lindex $xs $a]) + abs([lindex $ys $b] - [lindex $ys $a])}]
+                    set old [expr {max($old, abs([lindex $xs [expr {$a + 1}]] - [lindex $xs $a]) + abs([lindex $ys [expr {$a + 1}]] - [lindex $ys $a]))}]
+                }
+                if {$b < $count - 1} {
+                    set new [expr {max($new, abs([lindex $xs [expr {$b + 1}]] - [lindex $xs [expr {$a + 1}]]) + abs([lindex $ys [expr {$b + 1}]] - [lindex $ys [expr {$a + 1}]]))}]
+                    set old [expr {max($old, abs([lindex $xs [expr {$b + 1}]] - [lindex $xs $b]) + abs([lindex $ys [expr {$b + 1}]] - [lindex $ys $b]))}]
+                }
+                if {$new < $old && (![llength $best] || $new < [lindex $best 2])} {
+                    set best [list $a $b $new]
+                }
+            }
+            if {[llength $best]} {
+                lassign $best a b
+                set from [expr {$a + 1}]
+                set order [lreplace $order $from $b {*}[lreverse [lrange $order $from $b]]]
+                set xs [lreplace $xs $from $b {*}[lreverse [lrange $xs $from $b]]]
+                set ys [lreplace $ys $from $b {*}[lreverse [lrange $ys $from $b]]]
+                incr moved
+            }
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    return $order
+}
+
+# The band height with the shortest longest stitch wins, and the shorter total breaks a tie. Stitches are held
+# to 20 um, 5 um inside the limit, because the latches and the later repairs still move cells.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set limit [expr {round(20.0 * $microns)}]
+set best {}
+foreach rows {6 8 10 12 14 16} {
+    set order [shorten [serpentine $flops [expr {$rows * $row_height}]] $limit 300]
+    lassign [stitch_lengths $order] longest total
+    if {![llength $best] || $longest < [lindex $best 1] || ($longest == [lindex $best 1] && $total < [lindex $best 2])} {
+        set best [list $rows $longest $total $order]
+    }
+}
+lassign $best rows longest total order
+puts [format "scan stitch: bands of %d rows, longest stitch %.2f um, total %.0f um" $rows [expr {$longest / $microns}] [expr {$total / $microns}]]
+
+# equal lengths, and no chain ends on the first stage of a synchroniser
+
+set count [llength $order]
+set bounds {0}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+    set cut [expr {($count * $chain) / $chain_count}]
+    while {[matches_any [[lindex $order [expr {$cut - 1}] 0] getName] $first_stages]} {
+        incr cut
+    }
+    lappend bounds $cut
+}
+lappend bounds $count
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set clock_net [[$block findBTerm $::env(SCAN_CLOCK)] getNet]
+
+# The scan ports take the buffers that port buffering gave the other ports, since scan_in drove nothing and
+# scan_out was tied low then.
+array set counts {INPUT {} OUTPUT {}}
+foreach bterm [$block getBTerms] {
+    set direction [$bterm getIoType]
+    if {[string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL" || ![info exists counts($direction)]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] && [$iterm isInputSignal] == ($direction eq "INPUT")} {
+            dict incr counts($direction) $master
+        }
+    }
+}
+# the cell that buffers most ports of each direction
+foreach direction {INPUT OUTPUT} {
+    if {![dict size $counts($direction)]} {
+        error "scan stitch: no buffered $direction port to take the buffer cell from"
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts($direction)]
+    set buffer_master($direction) [$db findMaster [lindex $ranked 0]]
+}
+set input_buffer_master $buffer_master(INPUT)
+set port_buffer_master $buffer_master(OUTPUT)
+
+set core_left [[$block getCoreArea] xMin]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lrange $order [lindex $bounds $chain] [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]]
+    set port_in [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block $input_buffer_master "scan_input_$chain"]
+    [$buffer findITerm A] connect [$port_in getNet]
+    set source [odb::dbNet_create $block "scan_input_${chain}_y"]
+    [$buffer findITerm Y] connect $source
+    $buffer setLocation $core_left [[$port_in getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+
+    foreach member $members {
+        set inst [lindex $member 0]
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $source
+        set source [output_net $inst QN]
+    }
+    set last [lindex $members end 0]
+    if {[matches_any [$last getName] $first_stages]} {
+        error "scan stitch: chain $chain ends on the synchroniser stage [$last getName]"
+    }
+
+    # the port's net loses its tie cell and takes the lockup latch through a port buffer
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+    [$latch findITerm D] connect $source
+    [$latch findITerm CLK] connect $clock_net
+    [$latch findITerm Q] connect [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    lassign [$last getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_output_$chain"]
+    [$buffer findITerm A] connect [[$latch findITerm Q] getNet]
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation $core_left [[[$block findBTerm "scan_out\[$chain\]"] getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+
+    puts "scan stitch: chain $chain has [llength $members] flops, from [[lindex $members 0 0] getName] to [$last getName]"
+}
+
+# placement buffers and the latches join the supplies, and detailed placement legalises the latches
+global_connect
