@@ -24,7 +24,7 @@ module fakeram_256x128 (
     // PATH:ADDR:BIT:VALUE (bit BIT of word ADDR reads VALUE) and
     // PATH:ADDR:BIT:VALUE:AGGRESSOR (a write that takes bit BIT of word AGGRESSOR
     // from 1 to 0 also writes VALUE into bit BIT of word ADDR), separated by
-    // commas, with decimal numbers. PATH is any part of the instance path.
+    // commas, with decimal numbers. PATH names levels of the instance path, in order.
     integer    fault_count;
     reg [7:0]  fault_addr [0:FAULTS_MAX-1];
     reg [7:0]  fault_bit [0:FAULTS_MAX-1];
@@ -107,18 +107,9 @@ module fakeram_256x128 (
                     $finish;
                 end
 
-                // substring search of the fault's path in this instance's path
-                match = 0;
-                for (offset = 0; offset < 256; offset = offset + 1) begin
-                    if (!match && fault_path != 0) begin
-                        match = 1;
-                        for (index = 0; index < 128; index = index + 1)
-                            if (fault_path[8*index +: 8] != 0
-                                && (index + offset >= 256
-                                    || fault_path[8*index +: 8] != instance_path[8*(index+offset) +: 8]))
-                                match = 0;
-                    end
-                end
+                // the levels of the fault's path, in order, among the levels of this
+                // instance's path, so that wrapper levels of a netlist run do not hide it
+                match = levels_in_order(instance_path, fault_path);
 
                 if (match) begin
                     if (numbers[1] >= WIDTH) begin
@@ -140,6 +131,55 @@ module fakeram_256x128 (
             end
         end
     end
+
+    // 1 when every '.'-separated level of pattern is a whole level of path, in order
+    function integer levels_in_order;
+        input [8*256-1:0] path;
+        input [8*128-1:0] pattern;
+        integer path_start;
+        integer path_end;
+        integer level_start;
+        integer level_end;
+        integer length;
+        integer step;
+        integer found;
+        integer same;
+        begin
+            levels_in_order = 1;
+            path_end = 255;
+            while (path_end >= 0 && path[8*path_end +: 8] == 0)
+                path_end = path_end - 1;
+            level_start = 127;
+            while (level_start >= 0 && pattern[8*level_start +: 8] == 0)
+                level_start = level_start - 1;
+            if (level_start < 0)
+                levels_in_order = 0;
+            path_start = path_end;
+            while (levels_in_order == 1 && level_start >= 0) begin
+                level_end = level_start;
+                while (level_end >= 0 && pattern[8*level_end +: 8] != ".")
+                    level_end = level_end - 1;
+                length = level_start - level_end;
+                found = 0;
+                while (!found && path_start - length + 1 >= 0) begin
+                    if (path_start == path_end || path[8*(path_start+1) +: 8] == ".") begin
+                        same = (path_start - length < 0) || path[8*(path_start-length) +: 8] == ".";
+                        for (step = 0; step < length; step = step + 1)
+                            if (path[8*(path_start-step) +: 8] != pattern[8*(level_start-step) +: 8])
+                                same = 0;
+                        if (same)
+                            found = 1;
+                    end
+                    if (!found)
+                        path_start = path_start - 1;
+                end
+                if (!found)
+                    levels_in_order = 0;
+                path_start = path_start - length - 1;
+                level_start = level_end - 1;
+            end
+        end
+    endfunction
 
     function [127:0] faulty_read;
         input [7:0]  address;
