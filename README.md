@@ -15,29 +15,34 @@ memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 ## Status
 
 The specification, the reference model, the RTL of both levels, the self-checking
-testbench, the constraints of every mode and the flow through placement are done.
-Both levels are placed at 941 ps within their timing targets. The clock trees,
-scan stitching, routing, GDS and the full `signoff run` of each level are not done,
-so nothing is signed off. RTL freeze is not declared. The figures below come from
-commit b102cd1; open items stand in `signoff/pending`.
+testbench, the constraints of every mode and the flow through placement are done,
+and both levels are placed at 941 ps within their timing targets. The partition
+`wfc_lane` has had its first full pass: scan chains, clock tree, routing, GDS and
+a full `signoff run` (run lane-11), in which timing, clocks, routing, DRC and LVS
+passed and IR drop, gate simulation, electrical and record failed. The top has
+no clock tree, chains or routing yet. Nothing is signed off, and RTL freeze is not
+declared. The figures below come from commit 4c155aa and the runs named; open
+items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
-| Setup, `wfc_lane`, placed | worst slack at least -47 ps at SS with OCV | +130.5 ps (ideal clocks, no extraction) | runs/lane-08 |
+| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +54.9 ps | runs/lane-11, full `signoff run` |
+| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +3.6 ps | runs/lane-11, full `signoff run` |
 | Setup, `wfc_top`, placed | worst slack at least -47 ps at SS with OCV | +5.2 ps (ideal clocks, no extraction) | runs/top-07 |
-| Setup and hold after routing, every mode and corner | no negative slack | not run | |
-| Partition utilisation | 54% | 54.07% | runs/lane-08 |
+| Setup and hold, `wfc_top`, routed | no negative slack | not run | |
+| Partition utilisation | 54% | 54.07% placed, 56.07% routed (miss) | runs/lane-08, lane-11 |
 | Channel between partitions | at most 12 um | 10.8 um | runs/top-07 |
 | SLVT share | at most 35% of instances | 21.7% (`wfc_lane`), 14.6% (`wfc_top`), placed | runs/lane-08, top-07 |
 | Cells, `wfc_lane` | planned 25,000 | 24,102 synthesised (`TAPS` = 6) | runs/taps |
 | Cells, `wfc_top` own | planned 13,000, ceiling 26,000 | 30,190 synthesised, over the ceiling | runs/top-07 |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 24 of 30 and 18 of 20 | `signoff run --only mutants` |
-| Skew across the hierarchy | 100 ps | not run (no clock tree) | |
-| Static IR drop | 2.0% top, 0.4% partition | not run | |
-| Scan | six chains per partition, within 5% | flops swapped to scan flops, chains not stitched | |
-| Routing | partition M1 to M6, top to M7 | partition routed once with the stock clock tree, no violation, not signed off | runs/lane-r01 |
+| Clock skew | 100 ps across the hierarchy | 40.0 ps inside the partition; hierarchy not measured | runs/lane-11 |
+| Static IR drop | 2.0% top, 0.4% partition | 1.84% in the partition (miss); top not run | runs/lane-11 |
+| Scan | six chains per partition, within 5%, stitches at most 25 um | partition: six chains of 599, longest stitch 18.85 um; top not stitched | runs/lane-11, lane-12 |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no router violation, DRC and LVS pass; top not routed | runs/lane-11 |
+| Power | | 27.4 mW per partition on the workload (typical corner) | runs/lane-11 |
 
 All SRAM timing rests on the kit's typical-only views, so every figure that
 involves an SRAM is an estimate.
@@ -72,11 +77,13 @@ make ci
 `.ci/run` calls it. It runs the model tests, the unit benches, `signoff run
 --only lock,design,bench,coverage,mutants` at both levels, the flow of `wfc_lane` through
 global placement with its checks, `signoff run --early` on both levels, and the
-floorplan check.
+floorplan check. `make own-checks` runs the project's own checks beside
+`signoff`: scan shift, gate-level BIST and TAP, flat timing and the targets that
+`signoff` does not measure.
 
 ## Building
 
 `build/` holds every result and is not committed. `make place-lane`,
-`make abstract-lane` and `make place-top` run the flow stage by stage; each
+`make final-lane`, `make abstract-lane` and `make place-top` run the flow stage by stage; each
 stage saves its database and starts again from the stage whose inputs changed.
 `THREADS` sets the thread count (default 4).
