@@ -73,12 +73,24 @@ ABSTRACT_RUN = $(call orfs,wfc_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/abstra
 abstract-lane: place-lane
 	$(MAKE) --no-print-directory $(VIEWS)/wfc_lane.lef
 
+# The slew at the partition's clock pin behind the top's ICGx4 lane clock gate, at SS, TT and FF in ps: 46 to 48,
+# 31 to 33 and 24 to 25 at the four pins after the top's clock stage (placement parasitics, clock stage of run
+# top-10 on the placement of top-09).
+VIEW_CLOCK_SLEWS := 47 32 24
+
 # one corner per session, since a session with several corners gives every view the slow clock-to-output
 $(VIEWS)/wfc_lane.lef: $(if $(wildcard $(LANE)/final.odb),$(LANE)/final.odb,$(LANE_RESULTS)/3_place.odb) constraints/wfc_lane/func.sdc flow/common/abstract.tcl
 	mkdir -p $(VIEWS)
-	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNER=WC WFC_VIEW=slow
-	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNER=TC WFC_VIEW=typical
-	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNER=BC WFC_VIEW=fast
+	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNER=WC WFC_VIEW=slow VIEW_CLOCK_SLEW=$(word 1,$(VIEW_CLOCK_SLEWS))
+	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNER=TC WFC_VIEW=typical VIEW_CLOCK_SLEW=$(word 2,$(VIEW_CLOCK_SLEWS))
+	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNER=BC WFC_VIEW=fast VIEW_CLOCK_SLEW=$(word 3,$(VIEW_CLOCK_SLEWS))
+
+# the routed partition's mean clock insertion delay, which the top's clock stage adds at each partition's clock pin
+$(VIEWS)/wfc_lane_clock.txt: $(LANE)/final.odb constraints/wfc_lane/func.sdc flow/common/block_clock.tcl flow/common/setup.tcl
+	mkdir -p $(VIEWS)
+	$(call orfs,wfc_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/block_clock.tcl CORNERS= VIEWS_DIR=$(VIEWS) \
+		STAGE_DB=6_final.odb MODE_SDC=$(CURDIR)/constraints/wfc_lane/func.sdc RUN_LOG_NAME_STEM=block_clock CORNER=WC WFC_VIEW=slow
+	test -s $@
 
 check-floorplan-lane: place-lane
 	CHECK_LEVEL=wfc_lane CHECK_ODB=$(LANE)/placed.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
@@ -117,12 +129,38 @@ eco-lane:
 	cp -p $(LANE_RESULTS)/6_final.gds $(LANE)/final.gds
 	$(MAKE) --no-print-directory chains-lane $(VIEWS)/wfc_lane.lef
 
-# the same ECO on the routed top, with setup and hold repair in the functional mode
+# The same ECO on the routed top, with setup and hold repair in the functional mode, then hold repair in each
+# scan mode (TOP_HOLD_MODES), each in a session of its own with that mode's constraints, and its detailed routing
+# in sessions of its own (flow/common/eco_route.tcl): where the router stops on a pin without an access point
+# (DRT-1231), the nets of that pin's cell are routed again too, and when the same cell stops it twice, every
+# signal net is routed again along its guides. Five starts at most.
+ECO_REROUTE = $(TOP_RESULTS)/5_eco_reroute.txt
 eco-top:
 	if [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/5_eco.done 2>/dev/null)" ]; then \
+		rm -f $(ECO_REROUTE) $(TOP_RESULTS)/5_2_route_before_eco.odb && \
 		$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 			MODE_SDC=$(CURDIR)/constraints/wfc_top/func.sdc ECO_SLEW_MARGIN=20 \
-			ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_NEIGHBOUR_UM=2 && \
+			ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUTE=0 \
+			ECO_DRC_REPORT=$(TOP)/orfs/reports/asap7/wfc_top/base/5_route_drc.rpt || exit 1; \
+		for mode in $(TOP_HOLD_MODES); do \
+			$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$mode \
+				MODE_SDC=$(CURDIR)/constraints/wfc_top/$$mode.sdc ECO_INPUT_DB=5_eco_placed.odb ECO_SLEW_MARGIN=20 \
+				ECO_REPAIR_DESIGN=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5 ECO_ROUTE=0 || exit 1; \
+		done; \
+		attempt=1; all=0; \
+		while :; do \
+			log=$(TOP)/eco_route_$$attempt.log; \
+			if $(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$attempt \
+				ECO_REROUTE_FILE=$(ECO_REROUTE) ECO_REROUTE_ALL=$$all > $$log 2>&1; then break; fi; \
+			pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | head -1 | sed 's/.*Pin //'); \
+			if [ -z "$$pin" ] || [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
+			cell=$${pin%/*}; \
+			if grep -qxF "$$cell" $(ECO_REROUTE) 2>/dev/null; then \
+				if [ $$all = 1 ]; then tail -20 $$log; exit 1; fi; all=1; \
+			else echo "$$cell" >> $(ECO_REROUTE); fi; \
+			echo "eco-top: detailed routing stopped on $$pin (start $$attempt), starting again"; \
+			attempt=$$((attempt + 1)); \
+		done && \
 		$(call orfs,wfc_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 		sha1sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/5_eco.done; \
 	else echo "eco-top: the routed database is the ECO's already"; fi
@@ -173,11 +211,22 @@ LANE_CHAIN_LENGTHS = $$(awk '$$1 == "chain" {print $$6}' $(VIEWS)/wfc_lane_chain
 	$$(awk '$$1 == "chain" {print $$6}' $(VIEWS)/wfc_lane_chains.txt) \
 	$$(awk '$$1 == "chain" {print $$6}' $(VIEWS)/wfc_lane_chains.txt)
 
-cts-top: place-top
-	if $(call stale,$(TOP_RESULTS)/4_1_cts.odb,$(CTS_INPUTS) $(TOP_RESULTS)/3_place.odb); then $(call orfs,wfc_top) clean_cts clean_route clean_finish; \
-	else $(call refresh,$(TOP)); fi
-	$(call orfs,wfc_top) cts
-	$(call stamp,$(TOP_RESULTS)/4_1_cts.odb,$(CTS_INPUTS) $(TOP_RESULTS)/3_place.odb)
+# The top's clock stage counts each partition's insertion delay from the routed partition
+# ($(VIEWS)/wfc_lane_clock.txt), and is followed by a hold repair in each scan mode, one session a mode
+# (flow/common/hold_mode.tcl), whose result the routing stage takes (4_cts.odb).
+TOP_HOLD_MODES := shift capture
+TOP_CTS_INPUTS = $(CTS_INPUTS) flow/common/hold_mode.tcl $(VIEWS)/wfc_lane_clock.txt $(TOP_RESULTS)/3_place.odb
+hold_session = $(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_mode.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1) \
+	HOLD_DB=4_1_cts.odb MODE_SDC=$(CURDIR)/constraints/wfc_top/$(1).sdc
+
+cts-top: place-top $(VIEWS)/wfc_lane_clock.txt
+	if $(call stale,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS)); then \
+		$(call orfs,wfc_top) clean_cts clean_route clean_finish && \
+		$(call orfs,wfc_top) cts && \
+		$(foreach mode,$(TOP_HOLD_MODES),$(call hold_session,$(mode)) && ) \
+		cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb && \
+		$(call stamp,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS)); \
+	else $(call refresh,$(TOP)); $(call orfs,wfc_top) cts; fi
 
 route-top: cts-top
 	$(call refresh,$(TOP))

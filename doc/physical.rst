@@ -343,7 +343,13 @@ added after run lane-12, whose database has the output buffers only.
 
 Every SDFH drives the inverse of its scan input, so the bits alternate in polarity
 along a chain. No chain may end on the first stage of a synchroniser, and the
-partition has none.
+partition has none. Nor may a first stage end a segment of its clock tree, where
+it would feed a lockup latch as well as its second stage: at the top such a stage
+moves to just before the nearest flop of the same chain on its own tree that is no
+first stage. In run top-10 both of the register port's first stages
+(``u_regs/u_req_sync/stage1``, ``u_regs/u_ack_sync/stage1``) moved before their
+own second stages, 1.3 and 0.6 um away; in run top-09 ``u_ack_sync/stage1`` had fed
+``scan_lockup_27_4``.
 
 ``scan_out`` leaves the latch half a cycle after the other outputs, so the
 functional and MBIST constraints check only its hold. It is read only while
@@ -432,11 +438,12 @@ At the top the tree is built the same way, with two more settings:
 
 * Each partition stays behind its lane clock gate (``g_lane_gate[L].u_gate``). The
   gate's clock input leaves the clock net before the tree is built and the gate moves
-  to the partition's clock pin. A partition's own tree holds about 163 ps of
-  insertion delay at SS (the middle of the shortest and longest clock tree paths of
-  its slow view), so its gate belongs on an early branch: one BUFx12f at the clock
-  pin (``clock_early``), fed from the port ahead of the tree's root, drives the four
-  gates.
+  to the partition's clock pin. A partition's own tree holds about 175 to 215 ps of
+  insertion delay at SS, so its gate belongs on an early branch: one BUFx12f at the
+  clock pin (``clock_early``), fed from the port ahead of the tree's root, drives the
+  four gates. The gate drives the partition's clock root, so it is sized up from the
+  RTL's ICGx1 to ``CLOCK_BLOCK_GATE`` (ICGx4): in run top-09 the ICGx1 gave the
+  partition's clock pin a slew of 200 ps (flat timing), and took about 105 ps.
 * The test clock multiplexer's clock input (``u_reg_clock_mux``) also leaves the
   clock net and joins the early branch through buffers 60 um apart. In the scan modes
   the multiplexer gives the register port's flops ``clk``, and their own tree, built
@@ -448,6 +455,25 @@ At the top the tree is built the same way, with two more settings:
   insertion delay) and the register port's flops with the test clock selected. A
   group that is early by more than 12 ps gets one more BUFx4f ahead of it (about
   17 ps), the top's registers at the root of their tree, for up to eight rounds.
+* A partition's insertion delay is the mean late arrival at its register and SRAM
+  clock pins, from its clock pin, measured on the routed partition with its
+  extracted parasitics for slews of 0 to 300 ps at the pin
+  (``flow/common/block_clock.tcl``, ``make build/wfc_lane/views/wfc_lane_clock.txt``)
+  and read at the slew that the top's placement gives the pin. On run lane-13 it
+  reads 174.8 ps from a sharp edge and 205.7 ps at a 200 ps slew. Until run top-09 it
+  was taken as the middle of the slow view's shortest and longest clock tree paths
+  (163 ps), and flat timing of run top-09 then put the partitions' registers 49 ps
+  after the top's on average.
+* The top's own clock gates (the index's and the configuration registers') are
+  groups of their own, balanced against the top's ungated registers with a buffer
+  ahead of the gate's clock input; a buffer at the root delays them too, so they
+  follow the top's group rather than the latest. In run top-09 the index registers
+  came 17 ps before the rest of the top and held the earliest arrival of the chip.
+* The scan modes' own hold misses (the tester's inputs into the register port, and
+  ``rst_n`` into the core reset synchroniser, which only the shift and capture
+  constraints time) are repaired after the clock stage in one session for each of
+  ``shift`` and ``capture`` with that mode's constraints alone
+  (``flow/common/hold_mode.tcl``); the routing stage starts from the result.
 * Test controls (``scan_en`` and the TAP's ``test_mode`` register) are freed for hold
   repair by their pins as well as their ports.
 

@@ -104,8 +104,23 @@ if {[llength $::block_gates] || [llength $::block_clock_pins] || [llength $::ear
     set root_y [expr {min(max($port_y, [$core yMin]), [$core yMax])}]
 
     set early_net [clock_buffer clock_early $port_net {} $root_x $root_y]
+    # A block's clock pin loads its gate with the block's clock root: an ICGx1 gave it a slew of 200 ps in run
+    # top-09 (flat timing), which took about 105 ps in the gate and 27 ps more inside the partition. The gates
+    # are sized up to CLOCK_BLOCK_GATE, the same function with a stronger output.
+    set gate_master ""
+    if {[info exists ::env(CLOCK_BLOCK_GATE)] && $::env(CLOCK_BLOCK_GATE) ne ""} {
+        set gate_master [[ord::get_db] findMaster $::env(CLOCK_BLOCK_GATE)]
+        if {$gate_master eq "NULL"} {
+            error "clock: no cell $::env(CLOCK_BLOCK_GATE) for the block clock gates"
+        }
+    }
     foreach {gate net} $::block_gates {
-        [[$block findInst $gate] findITerm CLK] connect $early_net
+        set inst [$block findInst $gate]
+        if {$gate_master ne ""} {
+            puts "clock: $gate from [[$inst getMaster] getName] to [$gate_master getName]"
+            $inst swapMaster $gate_master
+        }
+        [$inst findITerm CLK] connect $early_net
     }
     foreach {name net} $::block_clock_pins {
         [[$block findInst $name] findITerm clk] connect $early_net
@@ -136,23 +151,44 @@ if {[llength $::block_gates] || [llength $::block_clock_pins] || [llength $::ear
 # (CLOCK_TEST_CASE). A group that is early by more than 0.6 of CLOCK_BALANCE_STEP gets one more buffer ahead of it;
 # the top's registers get theirs at the root.
 
-proc block_insertion_delay {master} {
+# A block's insertion delay is the mean late arrival at its clock pins, from its clock pin, in its routed
+# database at the slow corner, for the slew that its clock pin sees (flow/common/block_clock.tcl writes a table
+# of slews beside the block's slow view; between two slews it is interpolated). The view's own clock tree paths
+# give only the earliest and the latest register: their middle, taken until run top-09, read 163 ps where the
+# partition's registers average 175 ps from a sharp edge and 206 ps behind the 200 ps slew of an ICGx1.
+proc block_insertion_delay {master slew} {
     foreach file $::env(SLOW_LIB_FILES) {
         if {[file tail $file] ne "${master}_slow.lib"} {
             continue
         }
-        set channel [open $file]
-        set text [read $channel]
-        close $channel
-        set delays {}
-        foreach type {min_clock_tree_path max_clock_tree_path} {
-            set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-            if {![regexp $pattern $text -> value]} {
-                error "clock: no $type in $file"
-            }
-            lappend delays $value
+        set figure [file join [file dirname $file] ${master}_clock.txt]
+        if {![file exists $figure]} {
+            error "clock: no $figure (make it from the block's routed database with flow/common/block_clock.tcl)"
         }
-        return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+        set channel [open $figure]
+        set table {}
+        foreach line [split [read $channel] \n] {
+            if {[string trim $line] eq ""} {
+                continue
+            }
+            if {![regexp {^slew_ps ([0-9.]+) mean_late_ps ([0-9.]+) [0-9]+$} $line -> at value]} {
+                close $channel
+                error "clock: $figure: cannot read '$line'"
+            }
+            lappend table [list $at $value]
+        }
+        close $channel
+        set table [lsort -real -index 0 $table]
+        if {[llength $table] < 2 || $slew < [lindex $table 0 0] || $slew > [lindex $table end 0]} {
+            error "clock: slew $slew ps at a $master clock pin lies outside the table of $figure"
+        }
+        foreach low [lrange $table 0 end-1] high [lrange $table 1 end] {
+            lassign $low s0 v0
+            lassign $high s1 v1
+            if {$slew >= $s0 && $slew <= $s1} {
+                return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+            }
+        }
     }
     error "clock: no slow view of $master in SLOW_LIB_FILES"
 }
@@ -231,6 +267,25 @@ if {[llength $::block_gates] || [llength $::early_pins]} {
         set test_case $::env(CLOCK_TEST_CASE)
     }
     set tolerance [expr {$::env(CLOCK_BALANCE_STEP) * 0.6}]
+
+    # The top's own clock gates (the index's, the configuration registers') hang on the register tree, which
+    # the tree builder balances only coarsely: in run top-09 the index registers came 17 ps before the rest of
+    # the top on average, and its earliest register set the skew across the hierarchy. Each such gate is a
+    # group of its own, balanced against the top's ungated registers with a buffer ahead of its clock input.
+    # A buffer at the root delays these groups too, so they follow the top's group and not the latest one
+    # (a trial that balanced them against the latest group chased the latency up to 487 ps).
+    set top_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $::block_gates [$inst getName]]} {
+            continue
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if {$clock_net eq "NULL" || $gated_net eq "NULL" || [$clock_net getSigType] ne "CLOCK"} {
+            continue
+        }
+        lappend top_gates [$inst getName]
+    }
     set round 0
     while {1} {
         estimate_parasitics -placement
@@ -243,6 +298,24 @@ if {[llength $::block_gates] || [llength $::early_pins]} {
                 lappend top_pins [get_full_name $pin]
             }
         }
+        set gate_groups {}
+        set gated [dict create]
+        foreach gate $top_gates {
+            set pins [downstream_registers [[[$block findInst $gate] findITerm GCLK] getNet]]
+            foreach pin $pins {
+                dict set gated [get_full_name [get_pins $pin]] 1
+            }
+            if {[llength $pins]} {
+                lappend gate_groups $gate [mean [lmap pin $pins {clock_arrival $pin}]]
+            }
+        }
+        set ungated {}
+        foreach pin $top_pins {
+            if {![dict exists $gated $pin]} {
+                lappend ungated $pin
+            }
+        }
+        set top_pins $ungated
         set top [mean [lmap pin $top_pins {clock_arrival $pin}]]
         set groups [list top $top]
 
@@ -251,8 +324,10 @@ if {[llength $::block_gates] || [llength $::early_pins]} {
             foreach iterm [$gclk getITerms] {
                 if {[[[$iterm getInst] getMaster] isBlock]} {
                     set inst [$iterm getInst]
-                    set arrival [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
-                    lappend groups $gate [expr {$arrival + [block_insertion_delay [[$inst getMaster] getName]]}]
+                    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+                    set arrival [clock_arrival $pin_name]
+                    set slew [get_property [get_pins $pin_name] slew_max_rise]
+                    lappend groups $gate [expr {$arrival + [block_insertion_delay [[$inst getMaster] getName] $slew]}]
                 }
             }
         }
@@ -279,8 +354,18 @@ if {[llength $::block_gates] || [llength $::early_pins]} {
         foreach {group arrival} $groups {
             puts [format "clock:   %-40s %7.1f ps" $group $arrival]
         }
+        foreach {group arrival} $gate_groups {
+            puts [format "clock:   %-40s %7.1f ps (against top)" $group $arrival]
+        }
         set changed 0
         if {$round < $::env(CLOCK_BALANCE_ROUNDS)} {
+            foreach {group arrival} $gate_groups {
+                if {$top - $arrival <= $tolerance} {
+                    continue
+                }
+                incr changed
+                insert_ahead clock_delay_${round}_[regsub -all {\W} $group _] [list [[$block findInst $group] findITerm CLK]]
+            }
             foreach {group arrival} $groups {
                 if {$latest - $arrival <= $tolerance} {
                     continue

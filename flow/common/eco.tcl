@@ -4,13 +4,22 @@
 #
 # The flow repairs slew at the slow corner, where the limits are looser than the fast corner's 0.32 ns. A net
 # that a large buffer drives to many loads far apart can then pass at the slow corner and miss at the fast one.
+#
+# The database is read with one mode's constraints alone (MODE_SDC), so that a session of a test mode sees no
+# functional constraint: OpenSTA cannot take a second mode's SDC on top of the first. ECO_INPUT_DB (default
+# 5_2_route.odb) lets a later session, such as a hold repair in a scan mode, continue from an earlier one's
+# 5_eco_placed.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set input [expr {[info exists ::env(ECO_INPUT_DB)] ? $::env(ECO_INPUT_DB) : "5_2_route.odb"}]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$input
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+puts "eco: $input with [file tail $::env(MODE_SDC)]"
 
 set block [ord::get_db_block]
 
@@ -46,14 +55,34 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 puts "eco: before the repair"
 report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# design repair unless ECO_REPAIR_DESIGN = 0 (a scan mode's hold session)
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
 
 # optional timing repair, for a mode's setup and hold misses that the flow's last repair left
 if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} elseif {[info exists ::env(ECO_REPAIR_HOLD)] && $::env(ECO_REPAIR_HOLD)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+# Only new and resized cells move: the others are locked while the new ones are legalised. A pin next to a
+# moved cell can lose its access in the detailed router (DRT-1231 on the top in run top-09, whose ECO moved 52
+# cells that it had not changed).
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets whose pins changed, are new, or belong to a cell that moved, lose their wires and are routed again
@@ -112,6 +141,25 @@ foreach inst $neighbours {
         }
     }
 }
+# Nets with a marker in the router's last report (ECO_DRC_REPORT, the flow's 5_route_drc.rpt) are routed again too:
+# run top-10's routing ended with one M2 spacing marker between blk_data[49] and a partition's obstruction.
+if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
+    set channel [open $::env(ECO_DRC_REPORT)]
+    set marked 0
+    foreach line [split [read $channel] \n] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[$block findNet $name] eq "NULL"} {
+                error "eco: no net $name (from $::env(ECO_DRC_REPORT))"
+            }
+            if {![dict exists $touched $name]} {
+                dict set touched $name 1
+                incr marked
+            }
+        }
+    }
+    close $channel
+    puts "eco: $marked nets with a marker in [file tail $::env(ECO_DRC_REPORT)] routed again"
+}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -121,6 +169,14 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets routed again, $moved cells new or moved, [llength $neighbours] cells beside them"
 global_connect
 global_route -end_incremental
+
+# With ECO_ROUTE = 0 the placed and globally routed ECO is written for flow/common/eco_route.tcl, which runs
+# the detailed routing in a session of its own and can be started again with more nets to route.
+if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+    orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+    puts "eco: written 5_eco_placed.odb for the detailed routing"
+    exit
+}
 
 set arguments {-verbose 1}
 if {[info exists ::env(OR_SEED)]} {

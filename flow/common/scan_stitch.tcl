@@ -293,22 +293,44 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $buffer setPlacementStatus PLACED
 
     # A synchroniser's first stage must feed its second stage alone, so it never ends a segment of its clock
-    # tree before a lockup latch: it trades places with the flop before it (run top-09, u_regs/u_ack_sync/stage1).
-    for {set index 1} {$index < [llength $members] - 1} {incr index} {
+    # tree before a lockup latch (run top-09, u_regs/u_ack_sync/stage1). Such a stage moves to just before the
+    # nearest flop of the chain on its own tree that is no first stage itself, so that the flop after it shares
+    # its clock.
+    set moved {}
+    for {set index 0} {$index < [llength $members]} {incr index} {
         set inst [lindex $members $index 0]
-        if {![matches_any [$inst getName] $first_stages]} {
+        if {![matches_any [$inst getName] $first_stages] || [dict exists $moved [$inst getName]]} {
             continue
         }
-        set next [lindex $members [expr {$index + 1}] 0]
-        if {[clock_root $next] eq [clock_root $inst]} {
+        if {$index < [llength $members] - 1 && [clock_root [lindex $members [expr {$index + 1}] 0]] eq [clock_root $inst]} {
             continue
         }
-        set before [lindex $members [expr {$index - 1}] 0]
-        if {[clock_root $before] ne [clock_root $inst] || [matches_any [$before getName] $first_stages]} {
-            error "scan stitch: [$inst getName] ends a segment of its clock tree and cannot trade places"
+        lassign [$inst getLocation] x y
+        set best -1
+        for {set other 0} {$other < [llength $members]} {incr other} {
+            set candidate [lindex $members $other 0]
+            if {$other == $index || [clock_root $candidate] ne [clock_root $inst] || [matches_any [$candidate getName] $first_stages]} {
+                continue
+            }
+            lassign [$candidate getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
         }
-        set members [lreplace $members [expr {$index - 1}] $index [lindex $members $index] [lindex $members [expr {$index - 1}]]]
-        puts "scan stitch: [$inst getName] trades places with [$before getName], so that it ends no segment of its tree"
+        if {$best < 0} {
+            error "scan stitch: [$inst getName] ends a segment of its clock tree, and chain $chain has no other flop on that tree"
+        }
+        set member [lindex $members $index]
+        set target [lindex $members $best 0]
+        set members [lreplace $members $index $index]
+        set at [lsearch -exact -index 0 $members $target]
+        set members [linsert $members $at $member]
+        dict set moved [$inst getName] 1
+        puts [format "scan stitch: %s moves before %s (%.1f um away), so that it ends no segment of its tree" \
+            [$inst getName] [$target getName] [expr {$best_distance / double($microns)}]]
+        set index -1
     }
 
     set root ""

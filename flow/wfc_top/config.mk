@@ -82,6 +82,8 @@ export CLOCK_PORT = clk
 export CLOCK_EARLY_PINS = u_reg_clock_mux/*
 export CLOCK_TEST_CASE = u_tap/test_mode*/QN 0
 export CLOCK_BLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# the lane gates drive their partition's clock root: an ICGx1 gave it a slew of 200 ps (run top-09)
+export CLOCK_BLOCK_GATE = ICGx4_ASAP7_75t_L
 export CLOCK_BUFFER_DISTANCE = 60
 export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_BALANCE_STEP = 20
