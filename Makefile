@@ -135,17 +135,22 @@ eco-lane:
 # (DRT-1231), the nets of that pin's cell are routed again too, and when the same cell stops it twice, every
 # signal net is routed again along its guides. Five starts at most.
 ECO_REROUTE = $(TOP_RESULTS)/5_eco_reroute.txt
+# The ECO times with global-route parasitics. In run top-10 (margins of 5 ps) sign-off's extraction then read the
+# worst setup slack 3.1 ps and the worst hold slack (scan_in[24] into its chain, at FF) 9.2 ps below the ECO's last
+# estimates, so the margins cover that with room.
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN := 15
 eco-top:
 	if [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/5_eco.done 2>/dev/null)" ]; then \
 		rm -f $(ECO_REROUTE) $(TOP_RESULTS)/5_2_route_before_eco.odb && \
 		$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 			MODE_SDC=$(CURDIR)/constraints/wfc_top/func.sdc ECO_SLEW_MARGIN=20 \
-			ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUTE=0 \
+			ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=0 \
 			ECO_DRC_REPORT=$(TOP)/orfs/reports/asap7/wfc_top/base/5_route_drc.rpt || exit 1; \
 		for mode in $(TOP_HOLD_MODES); do \
 			$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$mode \
 				MODE_SDC=$(CURDIR)/constraints/wfc_top/$$mode.sdc ECO_INPUT_DB=5_eco_placed.odb ECO_SLEW_MARGIN=20 \
-				ECO_REPAIR_DESIGN=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5 ECO_ROUTE=0 || exit 1; \
+				ECO_REPAIR_DESIGN=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=0 || exit 1; \
 		done; \
 		attempt=1; all=0; \
 		while :; do \

@@ -41,7 +41,9 @@ View                                           Made by, and what it rests on
                                                (libraries ``wfc_lane_slow``, ``wfc_lane_fast`` and
                                                ``wfc_lane_typical``), one corner per session, in the ``func``
                                                mode, from the final database with the flow's own extracted
-                                               parasitics and the clock tree's insertion delay.
+                                               parasitics and the clock tree's insertion delay, with the
+                                               slew at ``clk`` that the top's ICGx4 lane gate gives it
+                                               (47, 32 and 24 ps at SS, TT and FF).
 ``lib/wfc_top_MODE_CORNER.lib``                ``scripts/handoff_liberty.tcl``, one session for each of the
                                                four modes and three corners: the final top database, the
                                                parasitics of that corner, the partition's model of that
@@ -185,7 +187,9 @@ In the scan modes the tester drives ``clk`` at 10 ns. The ``clk`` pin is at the
 inner corner, next to the clock pins of all four partitions. The clock stage feeds
 each partition through its lane clock gate from an early branch of the port's net
 (in run top-08 the branch bypassed the gates, see Known misses), and each partition
-has its own tree of about 190 ps at SS behind its clock pin (run lane-13). The
+has its own tree of about 187 ps at SS on average behind its clock pin, at the 47 ps
+slew that its ICGx4 lane gate gives (``build/wfc_lane/views/wfc_lane_clock.txt``,
+run lane-13). The
 Liberty models include these insertion delays in their arcs, so the chip's tree
 ends at the ``clk`` pin.
 

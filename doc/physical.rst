@@ -522,8 +522,10 @@ placement, the flow repairs setup before legalisation, and it joins the supplies
 every cell that placement adds. The timing views of the partition are written one
 corner per session, from ``constraints/wfc_lane/func.sdc`` without the driving cell
 on ``clk``, because the timing model writer would add that cell's delay to every arc.
-Views of the final database carry the tree's insertion delay and its extracted
-parasitics.
+They take instead the slew that the top's lane clock gate gives ``clk`` (47, 32 and
+24 ps at SS, TT and FF, ``VIEW_CLOCK_SLEWS``), since the partition's tree is slower
+behind a slower edge. Views of the final database carry the tree's insertion delay
+and its extracted parasitics.
 
 ``ci-place`` fails on an unconstrained endpoint (``check_setup``), a constraint that
 matches nothing, a macro that is unplaced, outside the core or overlapping another,
