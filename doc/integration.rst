@@ -123,6 +123,17 @@ in ``func`` (158.1 ps) and not in ``mbist`` (381.2 ps); the cause is not yet kno
 The flat figures of ``func`` at SS could not be read, because the flat timing's
 last run of that mode stopped on its SDC.
 
+On the databases of runs lane-13 and top-10 (first ECO round), with the partition's
+views written at the slew that the top's ICGx4 lane gate gives ``clk``, the
+comparison failed again: boundary hold 71.6 ps with the views against 45.5 ps flat in
+``func`` at SS, and 21.9 against -2.6 ps at FF, about 25 ps optimistic; in ``mbist``
+the check's session read hold of -155.6 ps (SS) and -123.8 ps (FF) with the views,
+where flat timing reads 1.0 and -3.8 ps and signoff, with the same views, -4.0 ps;
+and the read-back of the top's ``shift`` and ``capture`` Liberty found no arc from
+``s_axis0_tvalid`` or ``s_axis3_tdata[0]`` to ``clk``. A fast view written with ideal
+input transitions in place of the input drivers came out identical byte for byte, so
+the drivers are not the cause. Hold across the boundary is judged flat.
+
 Outline and pins
 ----------------
 
@@ -186,12 +197,12 @@ independent, and the chip may start and stop ``reg_clk`` and ``tck`` at any time
 In the scan modes the tester drives ``clk`` at 10 ns. The ``clk`` pin is at the
 inner corner, next to the clock pins of all four partitions. The clock stage feeds
 each partition through its lane clock gate from an early branch of the port's net
-(in run top-08 the branch bypassed the gates, see Known misses), and each partition
-has its own tree of about 187 ps at SS on average behind its clock pin, at the 47 ps
-slew that its ICGx4 lane gate gives (``build/wfc_lane/views/wfc_lane_clock.txt``,
-run lane-13). The
-Liberty models include these insertion delays in their arcs, so the chip's tree
-ends at the ``clk`` pin.
+(in run top-08 the branch bypassed the gates), and each partition has its own tree
+of about 187 ps at SS on average behind its clock pin, at the 47 ps slew that its
+ICGx4 lane gate gives (``build/wfc_lane/views/wfc_lane_clock.txt``, run lane-13).
+In run top-10 the mean clock arrival at the top's port registers is 296 ps at SS and
+192 ps at FF (signoff's ``clock_latency_ns``). The Liberty models include these
+insertion delays in their arcs, so the chip's tree ends at the ``clk`` pin.
 
 Every reset is asserted asynchronously and released inside the block through a
 two-flop synchroniser in its own domain, so the chip needs no reset sequencing and
@@ -301,24 +312,23 @@ integration. The Test chapter gives the procedures.
 Known misses
 ------------
 
-The block is not signed off. The partition passes sign-off (runs lane-13 and
-lane-14). The top's first full sign-off run (top-08) failed, and its misses stand in
+The block is not signed off. The partition passes sign-off (runs lane-13 to
+lane-15). The top's latest run (top-10, ``runs/top-10.rst``) passes every check of
+``signoff run`` but drc, coverage and mutants except slack, and its misses stand in
 ``signoff/pending`` with their figures. Those that concern integration are:
 
-* Setup and hold of the top in ``func``, and hold of the register port's
-  synchroniser and reset inputs in the scan modes (``wfc_top:slack``).
-* Skew across the hierarchy over the 100 ps limit in flat timing
-  (``flat_timing``), with the partitions' clocks bypassing their lane clock gates
-  (``wfc_top:equiv:macros``, ``wfc_top:rtl:macros``). The clock stage has since been
-  changed to keep each partition behind its gate, which a rebuilt top must
-  confirm.
-* Static drop of the top's grid over its 2.0% share (``wfc_top:ir``), measured on
-  the grid and bumps that the section above replaces.
-* Slew of two long nets after placement buffers (``wfc_top:electrical``).
+* Setup of 0.4 ps on one path from ``m_axis_tready`` into the output queue, and hold
+  of 4.0 ps at FF on one path from ``scan_in[24]`` into its chain (``wfc_top:slack``).
+* Skew across the hierarchy of 100.2 ps at SS in flat timing, 0.2 ps over the limit
+  (81.3 ps at FF), and flat timing's setup of -5.2 ps and hold of -7.2 ps, with hold
+  across the partition boundaries of -2.6 ps at FF in the scan modes
+  (``flat_timing``).
+* The partition's timing views read hold across its boundary about 25 ps better
+  than flat timing does (``handoff_liberty``): time the chip's paths into the
+  partitions flat, or keep that margin.
 * The DRC run of the top, whose deck draws no pins for the SRAMs inside the
-  partitions, a fault of the check (``wfc_top:drc``), and the stitch latches'
-  crossings (``wfc_top:constrained``).
+  partitions, a fault of the check (``wfc_top:drc``).
 * The top's mutants (``wfc_top:mutants``), which show at no port.
 
-The hand-off views of run top-08 carry these misses. The views of a later top run
-are written by ``make handoff`` from its database in the same way.
+``make handoff`` wrote the hand-off views of run top-10 (first ECO round) from its
+database; the views carry these misses.

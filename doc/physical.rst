@@ -609,13 +609,25 @@ The top routes on M2 to M7. In run top-09 global routing finished without overfl
 once the M7 straps were cut out of the corridor between ``u_lane1`` and the notch
 (Supply grid), and detailed routing ended with no violation after 66 minutes at
 eight threads (11,616 violations after the first pass, then 1,563 and 1,157). Fill
-and a GDS with the partitions' GDS merged in followed.
+and a GDS with the partitions' GDS merged in followed. In run top-10 detailed
+routing took 81 minutes and ended with one M2 spacing marker between
+``blk_data[49]`` and ``u_lane1``'s obstruction, which the ECO routed again.
 
 Hold is repaired after the clock tree only, since the flow's repair at global routing
-re-routes the design after every buffer. ``make eco-top`` then repairs slew and
-capacitance with a margin of 20%, setup and hold in the functional mode with 5 ps of
-margin, and routes the changed nets again (``flow/common/eco.tcl``). Its first run on
-top-09 inserted 24 buffers for 22 slew misses, two for setup and 37 for hold, and its
-detailed routing stopped with DRT-1231 on a scan enable pin beside a moved cell, a net
-the ECO had not touched. The nets of every cell within 2 um of a new or moved cell are
-now routed again as well (``ECO_NEIGHBOUR_UM``).
+re-routes the design after every buffer. ``make eco-top`` then works on the routed
+database in sessions of its own (``flow/common/eco.tcl``), each with one mode's
+constraints alone: in ``func`` it repairs slew and capacitance with a margin of 20%,
+then setup and hold with margins of 10 and 15 ps, and in ``shift`` and ``capture``
+hold alone. Cells that it does not add or resize stay locked while the new ones are
+legalised. The nets whose pins changed, and those that the router's last report
+marks, lose their wires, and ``flow/common/eco_route.tcl`` routes them again in a
+session of its own; where the router stops on a pin without an access point
+(DRT-1231), the nets of that pin's cell are routed again too, and when one cell stops
+it twice, every signal net along its guides. In run top-09 the ECO's routing, then
+one session with the repairs, stopped on a scan enable pin with DRT-1231, also with
+every net within 2 um of a new or moved cell routed again; a trial of the new
+sessions on that database got past it once the flop's own five nets were routed
+again. In run top-10 the first round inserted 28 buffers for slew, two for setup
+and 39 for hold, with margins of 5 ps, and routed clean in one start; sign-off then
+read one setup endpoint 0.4 ps and one hold endpoint 4.0 ps short, 3.1 and 9.2 ps
+below the ECO's estimates, hence the larger margins.

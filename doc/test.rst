@@ -47,9 +47,14 @@ Line                                                         Content
 ===========================================================  ==================================================
 
 Every scan flop drives the inverse of its scan input, so a bit leaves a chain of
-odd length inverted. In the netlists of run top-08 the partitions' clock pins are
-fed from the net ``clock_blocks`` without their lane clock gates, and the
-descriptions show this in their ``tree`` lines.
+odd length inverted. In the netlists of run top-10 each partition's clock pin is
+fed by its lane clock gate, which the descriptions name in their ``tree`` lines
+(``tree u_lane0 pin clk of u_lane0, net lane_clk[0] from port clk, clock gate
+g_lane_gate[0].u_gate/u_icg``); in run top-08 the pins were fed from the net
+``clock_blocks`` without their gates. The table above holds 19,947 flops and 37
+lockup latches (top-10); the register port's two synchroniser first stages stand
+just before their second stages, so that no first stage ends a segment of its
+tree.
 
 Shift and capture
 -----------------
@@ -159,7 +164,9 @@ Results
 
 The simulations of the final netlists of runs lane-13 and top-08 gave the
 following results, with up to four simulations at a time on a shared machine. In
-top-08 the partitions' clock pins bypass their lane clock gates.
+top-08 the partitions' clock pins bypass their lane clock gates. They have not run
+on the netlists of run top-10 yet; only ``make chains`` has (19,947 flops, 37
+lockup latches).
 
 ========================  ======================================================  ==========
 Target                    Result                                                  Run time

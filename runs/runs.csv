@@ -26,3 +26,4 @@ top-08,wfc_top,final database and full sign-off (SIGNOFF FAIL),-13.7,-86.1 (func
 lane-14,wfc_lane,full sign-off with the frozen limits (SIGNOFF PASS),+95.3,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 lane-15,wfc_lane,full sign-off after the top's RTL change (SIGNOFF PASS),+95.3,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 top-09,wfc_top,routed; signoff run without drc (SIGNOFF FAIL; ECO stopped),-20.8,,-70.3,0 (global route),0 (router); deck not run,4756.9
+top-10,wfc_top,routed and ECO (first round); signoff run without coverage and mutants (SIGNOFF FAIL),-0.4,-0.4 (func SS),-4.0 (func FF),0 (global route),0 (router after the ECO); 1185 DRC markers (M4.W.3; tool row),4771

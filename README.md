@@ -23,50 +23,55 @@ gives SIGNOFF PASS with the limits frozen at RTL freeze (run lane-14, on the dat
 of run lane-13, figures in `runs/signoff.csv`), and again after the top's RTL change
 (run lane-15, SIGNOFF PASS).
 
-The top `wfc_top` was rebuilt in run top-09 with its partitions behind their lane
-clock gates, the new bump array and supply grid, and two RTL fixes of the top (RTL
-freeze below). Its `signoff run` on the routed database, with every check but drc,
-coverage and mutants, passes lock, design, bench, size, structure, equivalence, RTL,
-placement, macros, grid, routing, LVS, power, IR drop, parasitics, corners, clocks, SDC,
-constrained and exceptions. It misses:
+The top `wfc_top` was rebuilt in run top-10 from its floorplan, with a clock stage
+that counts each partition by the routed partition's own insertion delay at the slew
+of its lane clock gate (now an ICGx4), balances the top's own clock gates against its
+ungated registers, and is followed by a hold repair in each scan mode; a scan stitch
+that keeps synchroniser first stages inside their tree's segment; and an ECO whose
+routing ran clean in one start. Its `signoff run` on the final database, with every
+check but drc, coverage and mutants, passes lock, design, bench, gate simulation,
+size, structure, equivalence, RTL, crossings, placement, macros, grid, routing, LVS,
+power, IR drop, parasitics, corners, clocks, electrical, SDC, constrained, exceptions,
+levels and goals. It misses:
 
-* setup (-20.8 ps in `func` at SS) and hold (-19.7 ps in `func`), and slew (0.393 ns
-  against 0.32 ns), which the ECO stage repairs, but whose detailed routing stops with
-  DRT-1231 on an untouched scan enable pin;
-* scan-mode hold of the tester inputs (-22.4 ps) and removal of `rst_n` (-70.3 ps),
-  which need a hold repair with the shift constraints;
-* one synchroniser's first stage that ends a segment of a scan chain before a
-  lockup latch (crossings);
-* DRC, not run on top-09: its rule M4.W.3 is read by the tool without the SRAM pins
-  inside the partitions, and the stand-in `scripts/drc_sram_pins.sh` passes;
+* slack on two single endpoints: setup -0.4 ps from `m_axis_tready` into the output
+  queue, and hold -4.0 ps at FF from `scan_in[24]` into its chain's first flop
+  (top-09: -20.8 ps setup, -19.7 ps hold, -70.3 ps removal in the scan modes);
+* DRC: its rule M4.W.3 is read by the tool without the SRAM pins inside the
+  partitions (1,185 markers, the same with signoff 1.6d), and the stand-in
+  `scripts/drc_sram_pins.sh` passes;
 * the top's mutants (24 of 30, bar 26), with six survivors that no port shows.
 
-Each miss stands in `signoff/pending` with its figure and cause, and `runs/top-09.rst`
-records the run. The figures below come from runs lane-13 to lane-15 and top-09,
-built from commit a5be6ca (top) and 7e583bc (partition), and from the runs named.
+Flat timing across both levels (`make own-flat-timing`) reads a skew of 100.2 ps at
+SS (0.2 ps over the 100 ps target) and 81.3 ps at FF in every mode, down from
+144.7 ps, with setup -5.2 ps, hold -7.2 ps and hold across the partition boundaries
+-2.6 ps. Each miss stands in `signoff/pending` with its figure and cause, and
+`runs/top-10.rst` records the run. The figures below come from runs lane-13 to
+lane-15 and top-10, built from commit 55e8c4a (top) and 7e583bc (partition), and
+from the runs named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
 | Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +95.3 ps | runs/lane-13, lane-14, full `signoff run` |
 | Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/lane-13, lane-14, full `signoff run` |
-| Setup, `wfc_top`, routed | no negative slack | -20.8 ps in `func` at SS, 36 endpoints (miss) | runs/top-09, `signoff run` |
-| Hold, `wfc_top`, routed | no negative slack | -19.7 ps in `func`; -22.4 ps hold and -70.3 ps removal on tester inputs in `shift` and `capture` (miss) | runs/top-09 |
+| Setup, `wfc_top`, routed | no negative slack | -0.4 ps in `func` and `mbist` at SS, one endpoint (miss; -20.8 ps in top-09) | runs/top-10, `signoff run` |
+| Hold, `wfc_top`, routed | no negative slack | -4.0 ps at FF in every mode, one endpoint (`scan_in[24]`); scan-mode removal and tester-input hold pass (miss; top-09: -70.3 ps removal) | runs/top-10 |
 | Partition utilisation | 54% | 53.40% routed | runs/lane-13 |
-| Channel between partitions | at most 12 um | 10.82 um | runs/top-09, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 9.9% (`wfc_top`), 15.9% over the chip, final databases with filler cells | `make own-targets` |
+| Channel between partitions | at most 12 um | 10.82 um | runs/top-10, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.0% (`wfc_top`), 15.9% over the chip, final databases with filler cells | `make own-targets` (lane-13, top-10) |
 | Cells, `wfc_lane` | planned 25,000, at most 1.5 times | 24,100 synthesised (`TAPS` = 6) | runs/lane-14 |
-| Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/top-09 |
-| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/lane-14, top-09 (goals) |
+| Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/top-10 |
+| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/lane-14, top-10 (goals) |
 | Coverage | 90% of lines and branches | passes at both levels | `.ci/run` |
 | Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 24 of 30 and 18 of 20 (miss) | `signoff run --only mutants` |
-| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; 144.7 ps across the hierarchy at SS and 83.6 ps at FF, the same in every mode (miss; 645 ps in `shift` in top-08) | runs/lane-13, top-09 (`make own-flat-timing`) |
-| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% (VSS) and 1.05% (VDD) at the top; 1.88% of both levels against 2.4% | runs/lane-14, top-09, `make own-targets` |
-| Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.14 um (top) | runs/lane-13, top-09 |
-| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: no router violation, LVS passes, DRC not run (see above) | runs/lane-13, top-09 |
-| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/lane-14, top-09 |
+| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; 46 ps at the top's port registers; across the hierarchy 100.2 ps at SS (earliest arrival with the early derate to the latest with the late one) and 81.3 ps at FF, the same in every mode (miss by 0.2 ps; 144.7 ps in top-09) | runs/lane-13, top-10 (`make own-flat-timing`) |
+| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top (worst rail); 1.88% of both levels against 2.4% | runs/lane-14, top-10, `make own-targets` |
+| Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.09 um (top) | runs/lane-13, top-10 |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: no router violation after the ECO, LVS passes, DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above) | runs/lane-13, top-10 |
+| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/lane-14, top-10 |
 
-![wfc_top, static drop on VSS in run top-09](doc/images/wfc_top_ir_vss.png)
+![wfc_top, static drop on VSS in run top-09 (top-10 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
 
 All SRAM timing rests on the kit's typical-only views, so every figure that
 involves an SRAM (slack on SRAM paths, power, IR drop) is an estimate.
@@ -145,7 +150,7 @@ row is PASS. It takes hours, so it runs outside CI.
 description and views), `make eco-lane` (a slew ECO on the routed partition, then
 fill, report and GDS again), `make final-top` (the top, with the partition's views,
 to its final database and GDS), `make eco-top` (slew, setup and hold repair on the
-routed top, which stops today in detailed routing, see Status) and `make bump-sources`
+routed top, one session a mode, and its routing in sessions of its own) and `make bump-sources`
 (the bump feed points that the top's signoff configuration includes). Each stage
 saves its database and starts again from the stage whose inputs changed in content
 (a digest of each stage's inputs is kept beside its first result), and a stage that
