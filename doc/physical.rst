@@ -619,8 +619,8 @@ database in sessions of its own (``flow/common/eco.tcl``), each with one mode's
 constraints alone: in ``func`` it repairs slew and capacitance with a margin of 20%,
 then setup and hold with margins of 10 and 15 ps, and in ``shift`` and ``capture``
 hold alone. Cells that it does not add or resize stay locked while the new ones are
-legalised. The nets whose pins changed, and those that the router's last report
-marks, lose their wires, and ``flow/common/eco_route.tcl`` routes them again in a
+legalised. The nets whose pins changed, those of new, moved or resized cells, and
+those that the router's last report marks, lose their wires, and ``flow/common/eco_route.tcl`` routes them again in a
 session of its own; where the router stops on a pin without an access point
 (DRT-1231), the nets of that pin's cell are routed again too, and when one cell stops
 it twice, every signal net along its guides. In run top-09 the ECO's routing, then

@@ -279,9 +279,43 @@ estimates and sign-off's extraction, stopped in its design repair after 97 secon
    and net 'u_merge/_01616_' ...
 
 Nothing had been written, so the first round's database stands, and every figure in
-this record is the first round's. The Makefile now gives the ECO these margins from
+this record is the first round's. The same round on a copy of the database, with a
+plain ``global_route`` ahead of the incremental one, printed nothing for it and
+stopped on the same net within a minute, so the global routes that the database
+holds are read as they stand; that trial was not kept. The net joins
+``u_merge/bus_data_q[201]/QN`` to ``place4310/A`` and ``u_merge/bus_data_q[250]/SI``,
+and the first round had resized ``bus_data_q[250]`` from SDFHx1 to SDFHx2 without
+routing its nets again, since the ECO counted only new and moved cells as changed.
+It now counts resized cells too (``flow/common/eco.tcl``); no ECO has run with that
+yet. A third trial that estimated the wires from the placement instead of the global
+routes found 1,793 hold misses on the routed database and inserted 1,140 hold
+buffers, so placement estimates do not serve an ECO, and it was stopped before
+routing. The Makefile now gives the ECO these margins from
 its first round on a fresh route; the global routes of a database that an ECO has
 already routed do not serve a second round as they stand.
+
+DRC
+---
+
+``signoff run signoff/wfc_top.toml -j 6 --only drc`` on the first round's GDS, 57
+minutes beside other runs:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 3434 s
+           fail rule/M4.W.3: 1185 of 'M4 vertical width may not be an even integer multiple of its minimum
+           width' at (153.26, 88.66) in wfc_top, (153.05, 88.66) in wfc_top, (153.60, 89.04) in wfc_top and
+           1182 more; stock blocks have none [open: tool: ...]
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+           note: the deck ran on 198 of the die's 990 windows; --seed draws others
+
+The same 1,185 markers as in top-08 and in a run of signoff 1.6d on top-09's GDS (80
+minutes at four cores), all at the SRAMs inside the partitions, and no other rule.
+The stand-in ``make own-drc-sram-pins`` (``scripts/drc_sram_pins.sh``) on this GDS:
+
+.. code-block:: text
+
+   drc_sram_pins: PASS, no marker of M4.W.3 in /work/main/build/wfc_top/final.gds with the SRAM pins drawn
 
 Own targets
 -----------

@@ -40,10 +40,13 @@ proc net_pins {block} {
     }
     return $pins
 }
+# a cell's place, orientation and master: a resized cell counts as changed, since its pins move. In run top-10 the
+# first round resized u_merge/bus_data_q[250] (SDFHx1 to SDFHx2) and kept the global routes of its nets, and a
+# second round stopped on one of them (RSZ-0074 on u_merge/_01616_: found route to 1 pins, expected 2).
 proc locations {block} {
     set places [dict create]
     foreach inst [$block getInsts] {
-        dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+        dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
     return $places
 }
@@ -166,7 +169,7 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [dict size $touched] nets routed again, $moved cells new or moved, [llength $neighbours] cells beside them"
+puts "eco: [dict size $touched] nets routed again, $moved cells new, moved or resized, [llength $neighbours] cells beside them"
 global_connect
 global_route -end_incremental
 

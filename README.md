@@ -131,8 +131,9 @@ synthesis (4) beside the partition's `signoff run --early` (2), and last the top
 `signoff run --early` (2) and the floorplan check (2). A failed part has its log
 printed and stops only the parts that need its results. The run closes with a table of
 the parts and fails when any part failed or could not start. A clean clone of commit
-236f3d9 passed in 18.6 minutes (1,115 s), and one of 947b958 in 17.6 minutes beside a
-top build of eight threads.
+236f3d9 passed in 18.6 minutes (1,115 s), one of 947b958 in 17.6 minutes beside a
+top build of eight threads, and one of 250312d (the flow of run top-10) in 21.8
+minutes (1,311 s) beside a drc run of six threads and the hand-off build.
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`), each from the stage whose inputs changed, and stops at a
