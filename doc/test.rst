@@ -162,11 +162,27 @@ shows the last flop of each chain, which may hold data that no reset clears.
 Results
 ~~~~~~~
 
+``make own-dft`` on the final netlists of runs lane-13 and top-10 (first ECO round),
+four threads, beside other runs (57 minutes in all):
+
+========================  ======================================================  ==========
+Target                    Result                                                  Run time
+========================  ======================================================  ==========
+``chains``                PASS: 33 chains, 19,947 flops, 37 lockup latches, the   3 s
+                          partition's order equal to its database's
+``own-scan``              PASS: ``wfc_lane`` 6 chains of 599, ``wfc_top`` 33      12 min
+                          chains of 580 to 628
+``own-tap``               PASS: 58 checks (IDCODE 0x157fc001, BYPASS and          7 min
+                          SCAN_MODE after ``trst_n`` and after a TMS reset)
+``own-bist``              PASS: no fault, and each of the eleven faults at its    22 min
+                          macro and word only (MBIST done after 8 status scans)
+``own-xcheck-gate``       PASS: no X on the four control outputs over 2,793       17 min
+                          cycles of ``clk``
+========================  ======================================================  ==========
+
 The simulations of the final netlists of runs lane-13 and top-08 gave the
 following results, with up to four simulations at a time on a shared machine. In
-top-08 the partitions' clock pins bypass their lane clock gates. They have not run
-on the netlists of run top-10 yet; only ``make chains`` has (19,947 flops, 37
-lockup latches).
+top-08 the partitions' clock pins bypass their lane clock gates.
 
 ========================  ======================================================  ==========
 Target                    Result                                                  Run time

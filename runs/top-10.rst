@@ -335,3 +335,42 @@ sign-off reports:
 
 ``make check-floorplan-top`` on the placed database: every chain ends in a lockup
 latch and on no synchroniser's first stage, longest stitch 20.09 um.
+
+Tests on the final netlists
+---------------------------
+
+``make own-dft`` (four threads, 57 minutes beside other runs) on the final netlists of
+lane-13 and of this run's first ECO round:
+
+.. code-block:: text
+
+   scan_shift: PASS wfc_lane, 6 chains (build/dft/chains/wfc_lane_chains.txt)
+   scan_shift: PASS wfc_top, 33 chains (build/dft/chains/wfc_top_chains.txt)
+   tap: TAP after trst_n: IDCODE 0x157fc001, BYPASS and SCAN_MODE one bit, test_mode 1111 under SCAN_MODE
+   tap: TAP after Test-Logic-Reset through tms: IDCODE 0x157fc001, BYPASS and SCAN_MODE one bit, test_mode 1111 under SCAN_MODE
+   tap: GATE PASS 58 checks
+   clean: MBIST done after 8 status scans, fail bits (macro 10 to 0) 00000000000
+   fault0: macro 0 reports fail at address 3
+   ...
+   fault10: GATE PASS 14 checks
+   gate_bist_tap: PASS 12 runs
+   m_axis_tvalid: no X at 2793 edges of clk
+   reg_ack: no X at 327 edges of reg_clk
+   tdo: no X at 131 edges of tck
+   xcheck: PASS gate
+
+``make handoff`` built every view; its read-backs of the LEF, GDS and netlists passed,
+and its comparisons with flat timing failed as the row ``handoff_liberty`` of
+``signoff/pending`` states.
+
+Open
+----
+
+* Slack: one setup endpoint (-0.4 ps) and one hold endpoint (-4.0 ps at FF). The
+  ECO's margins are raised for the next build, and it now routes the nets of resized
+  cells again; a second round on this database stopped with RSZ-0074.
+* Flat timing: skew 100.2 ps at SS, 0.2 ps over; the earliest arrival is the
+  register port's drop counters and the latest the index SRAM's clock pin. The clock
+  stage accepts a group up to 12 ps early, which a finer step or a smaller delay cell
+  would tighten, and the index SRAM hangs on a leaf 15.6 um from its driver.
+* DRC (tool row), the top's mutants, the record, and the hand-off Liberty.

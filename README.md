@@ -45,7 +45,12 @@ levels and goals. It misses:
 Flat timing across both levels (`make own-flat-timing`) reads a skew of 100.2 ps at
 SS (0.2 ps over the 100 ps target) and 81.3 ps at FF in every mode, down from
 144.7 ps, with setup -5.2 ps, hold -7.2 ps and hold across the partition boundaries
--2.6 ps. Each miss stands in `signoff/pending` with its figure and cause, and
+-2.6 ps. On the final netlists of lane-13 and top-10, `make own-dft` passes: scan
+shift through all 33 chains, the TAP (IDCODE, BYPASS and SCAN_MODE after `trst_n`
+and after a TMS reset), March C- BIST over the eleven SRAMs clean and with a fault in
+each, and the four-state reset run (doc/test.rst). `make handoff` builds every view,
+but its comparison of the partition's Liberty with flat timing fails (about 25 ps
+optimistic on boundary hold). Each miss stands in `signoff/pending` with its figure and cause, and
 `runs/top-10.rst` records the run. The figures below come from runs lane-13 to
 lane-15 and top-10, built from commit 55e8c4a (top) and 7e583bc (partition), and
 from the runs named.
