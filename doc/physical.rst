@@ -400,7 +400,14 @@ settings differ from the stock flow.
   the net, they get a tree of their own, clocked apart from the registers that write
   and read them. At the top the index SRAM is clocked by the index clock gate, so it
   joins a leaf of that gate's tree, and the output buffer banks join the ungated
-  tree of ``clk``.
+  tree of ``clk``. At the top each SRAM's clock pin gets a buffer of its own
+  (``CLOCK_SRAM_BUFFER``, the leaf buffers' BUFx24), driven by the net that drives
+  the nearest leaf's buffer, so that the pin arrives with that leaf and its 25 fF
+  load no leaf of registers. Joined to the leaf itself, in run top-10, the index
+  SRAM's pin 15.6 um from the leaf's driver was the latest clock pin of flat timing
+  (360.9 ps at SS, 38 ps after the mean of the index's registers), and the 18
+  registers of its leaf came 13 to 27 ps after the rest of the index. The partition
+  keeps its SRAMs on their leaves.
 * The clock wire is estimated with the resistance and capacitance of M5, the
   middle of the clock layers M4 to M6. The platform's default for clock nets
   (51 ohm/um) suits the thin layers.
@@ -521,7 +528,10 @@ and without the generic ABC pass inside synthesis. After the design repair of
 placement, the flow repairs setup before legalisation, and it joins the supplies of
 every cell that placement adds. The timing views of the partition are written one
 corner per session, from ``constraints/wfc_lane/func.sdc`` without the driving cell
-on ``clk``, because the timing model writer would add that cell's delay to every arc.
+on ``clk`` and without the load on the outputs, because the timing model writer adds
+the driving cell's delay to every arc and the SDC's output load to the load of every
+output arc (with the 10 fF load, each output arc of the fast view of run lane-13 read
+13 ps more than the partition's own path: 195.4 against 182.4 ps at ``blk_data[40]``).
 They take instead the slew that the top's lane clock gate gives ``clk`` (47, 32 and
 24 ps at SS, TT and FF, ``VIEW_CLOCK_SLEWS``), since the partition's tree is slower
 behind a slower edge. Views of the final database carry the tree's insertion delay

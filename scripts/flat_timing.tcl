@@ -197,32 +197,10 @@ set sinks [llength $clock_pins]
 set nets [dict size $clock_nets]
 set tree [expr {$nets > 0 && $sinks <= 64 * $nets}]
 
-# Every clock gate is open in the test modes (by test_mode in shift and capture, by the BIST request in
-# mbist), but OpenSTA passes no edge through an ICG whose ENA or SE is held at 1 by case analysis, which
-# would leave the registers behind it untimed. A generated clock on each gate's output times them. Its
-# source latency is set to the clock's arrival at the gate's input plus the gate's own delay, taken before
-# the mode's constraints are read, since behind a gate that case analysis holds the generated clock starts
-# at 0 (run top-08: the index registers were clocked at 117 ps in shift, and at 303 ps in the other modes).
-set gates {}
-if {$mode ne "func"} {
-    foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-        lappend gates [get_full_name $gate]
-    }
-}
-set gate_delays [dict create]
-if {[llength $gates] && $tree} {
-    create_clock -name gate_probe -period 1000 [get_ports clk]
-    set_propagated_clock [get_clocks gate_probe]
-    foreach name $gates {
-        set input [get_pins $name/CLK]
-        set output [get_pins $name/GCLK]
-        dict set gate_delays $name [list \
-            [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}] \
-            [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]]
-        puts "gate $name: [join [dict get $gate_delays $name] { to }] ps from clock input to output before derates"
-    }
-    delete_clock [get_clocks gate_probe]
-}
+# Every clock gate is open in the test modes: a generated clock on each gate's output, with the clock's
+# arrival at the gate and the gate's delay as its source latency (scripts/open_gates.tcl).
+source [file join [file dirname [info script]] open_gates.tcl]
+set gates [open_gates_measure $mode clk $tree]
 
 set ::clock_tree_built $tree
 read_sdc constraints/wfc_top/$mode.sdc
@@ -230,31 +208,7 @@ read_sdc constraints/wfc_top/$mode.sdc
 if {$tree} {
     set_propagated_clock [all_clocks]
 }
-set gated 0
-foreach name $gates {
-    set input [get_pins $name/CLK]
-    set early [get_property $input arrival_min_rise]
-    set late [get_property $input arrival_max_rise]
-    create_generated_clock -name open_gate_$gated -source $input -master_clock clk -add -divide_by 1 [get_pins $name/GCLK]
-    if {[dict exists $gate_delays $name]} {
-        lassign [dict get $gate_delays $name] early_delay late_delay
-        set_clock_latency -source -early [expr {$early + 0.95 * $early_delay}] [get_clocks open_gate_$gated]
-        set_clock_latency -source -late [expr {$late + 1.05 * $late_delay}] [get_clocks open_gate_$gated]
-    }
-    incr gated
-}
-puts "generated clocks on $gated open clock gates"
-
-# The SDC bounds the core clock's crossings into tck and reg_clk to one core period. The generated clocks
-# fall outside those bounds, so their crossings get the same bound here.
-if {$gated} {
-    set open_gates [get_clocks open_gate_*]
-    set asynchronous [get_clocks -quiet {reg_clk tck}]
-    set_max_delay 941 -ignore_clock_latency -from $open_gates -to $asynchronous
-    set_false_path -hold -from $open_gates -to $asynchronous
-    set_max_delay 941 -ignore_clock_latency -from $asynchronous -to $open_gates
-    set_false_path -hold -from $asynchronous -to $open_gates
-}
+open_gates_create $gates
 if {$tree} {
     set_propagated_clock [all_clocks]
 }

@@ -78,6 +78,13 @@ if {[llength $missing]} {
 }
 puts "parasitics: $unannotated drivers without parasitics, [llength $missing] of them with loads"
 
+# Every clock gate is open in the test modes: the gates' registers are timed through a generated clock on each
+# gate, with the clock's arrival at the gate and the gate's delay as its source latency, and with the SDC's bound
+# on the crossings into tck and reg_clk, as the flat timing does (scripts/open_gates.tcl). The delays are
+# measured before the mode's constraints are read.
+source [file join [file dirname [info script]] open_gates.tcl]
+set gates [open_gates_measure $mode clk]
+
 # the mode's SDC matches every object it names
 set ::clock_tree_built 1
 set log $folder/reports/$level.$mode.$corner.sdc.log
@@ -92,25 +99,8 @@ if {[llength $unmatched]} {
     lappend failures "[llength $unmatched] objects of $mode.sdc not found: [lindex $unmatched 0]"
 }
 
-# Every clock gate is open in the test modes, and the gates' registers are timed through a generated clock
-# on each gate, with the SDC's bound on the crossings into tck and reg_clk, as the flat timing does.
-if {$mode ne "func"} {
-    set gated 0
-    foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-        set name [get_full_name $gate]
-        create_generated_clock -name open_gate_$gated -source [get_pins $name/CLK] -master_clock clk -add \
-            -divide_by 1 [get_pins $name/GCLK]
-        incr gated
-    }
-    if {$gated} {
-        set open_gates [get_clocks open_gate_*]
-        set asynchronous [get_clocks -quiet {reg_clk tck}]
-        set_max_delay 941 -ignore_clock_latency -from $open_gates -to $asynchronous
-        set_false_path -hold -from $open_gates -to $asynchronous
-        set_max_delay 941 -ignore_clock_latency -from $asynchronous -to $open_gates
-        set_false_path -hold -from $asynchronous -to $open_gates
-    }
-}
+set_propagated_clock [all_clocks]
+open_gates_create $gates
 set_propagated_clock [all_clocks]
 
 set setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]

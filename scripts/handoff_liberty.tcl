@@ -22,22 +22,32 @@ read_liberty $::env(HANDOFF_LANE_LIB)
 read_db build/wfc_top/final.odb
 read_spef $::env(HANDOFF_SPEF)
 
-# The mode's constraints without their drivers, because write_timing_model adds the delay of the clock
-# port's driving cell to every arc. Port delays, loads and derates are set aside by the model writer.
+# The mode's constraints without their drivers and loads, because write_timing_model adds the delay of the clock
+# port's driving cell to every arc, and the SDC's output load to every output arc's own load (the partition's fast
+# view of run lane-13 read 13 ps more at each output with its 10 fF). Port delays and derates are set aside by the
+# model writer.
 set channel [open constraints/wfc_top/$mode.sdc]
 set text [read $channel]
 close $channel
-set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
-if {[llength [lsearch -all -regexp $kept {set_driving_cell}]]} {
-    error "handoff: a set_driving_cell in constraints/wfc_top/$mode.sdc was not removed"
+set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*(set_driving_cell|set_load)\M}]
+if {[llength [lsearch -all -regexp $kept {set_driving_cell|set_load}]]} {
+    error "handoff: a set_driving_cell or set_load in constraints/wfc_top/$mode.sdc was not removed"
 }
 set sdc [file rootname $out].sdc
 set channel [open $sdc w]
 puts $channel [join $kept \n]
 close $channel
 
+# In the test modes every clock gate is open, and OpenSTA passes no edge through a gate held open by case
+# analysis: a generated clock on each gate, as in the flat timing (scripts/open_gates.tcl), times the registers
+# and partitions behind it.
+source [file join [file dirname [info script]] open_gates.tcl]
+set gates [open_gates_measure $mode clk]
+
 set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
+open_gates_create $gates
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name [file rootname [file tail $out]] $out

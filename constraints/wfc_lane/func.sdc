@@ -22,10 +22,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # the top drives every input through a repeater and loads every output with one
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 10 [all_outputs]
 
-# the views for the top are written without a driver on clk, because write_timing_model adds it to every arc
+# The views for the top are written without a driver on clk and without a load on the outputs, because
+# write_timing_model adds both to every arc: with the load, each output arc of the fast view of run lane-13 read
+# 13 ps more than the partition's own paths (182.4 ps to 195.4 ps at blk_data[40]), which hid hold misses at the top.
 if {![info exists ::env(WFC_VIEW)]} {
+    set_load 10 [all_outputs]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

@@ -1,8 +1,29 @@
 set block [ord::get_db_block]
 
-# SRAM clocks on the nearest leaf of the tree that the tree builder made from the SRAM's own clock net, which
+# a clock buffer NAME on INPUT_NET that drives LOADS on a new net, placed at X Y (legalised later)
+proc clock_buffer {name input_net loads x y {master ""}} {
+    set block [ord::get_db_block]
+    if {$master eq ""} {
+        set master $::env(CLOCK_BLOCK_BUFFER)
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# SRAM clocks join the nearest leaf of the tree that the tree builder made from the SRAM's own clock net, which
 # may be a gated clock (the index SRAM's is): a leaf belongs to that tree when the buffers above it lead back
-# to that net. An SRAM whose net got no buffered leaf stays on the net itself.
+# to that net. With CLOCK_SRAM_BUFFER, the SRAM gets a buffer of its own beside that leaf's buffer; without it,
+# its pin joins the leaf's net. An SRAM whose net got no buffered leaf stays on the net itself.
 
 proc tree_root_net {net} {
     set seen 0
@@ -58,33 +79,38 @@ foreach {name root} $::sram_clock_pins {
         puts "clock: $name/clk on its own net $root, which has no buffered leaf"
         continue
     }
-    $pin connect [$block findNet [lindex $best 0]]
-    puts [format "clock: %s/clk on %s of %s, %.1f um from its driver" $name [lindex $best 0] $root [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+    set leaf_net [$block findNet [lindex $best 0]]
+    set distance [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]
+    if {[info exists ::env(CLOCK_SRAM_BUFFER)] && $::env(CLOCK_SRAM_BUFFER) ne ""} {
+        # The SRAM's clock pin (25 fF in fakeram's view, some fifty flop clock pins) loads no leaf of the
+        # registers: it gets a buffer of its own, driven by the net that drives the nearest leaf's buffer, so
+        # that it arrives with that leaf. On the leaf itself, in run top-10, the index SRAM's pin 15.6 um from
+        # the leaf's driver came 38 ps after the mean of the index's registers and set the latest arrival of
+        # flat timing (360.9 ps at SS), and the 18 registers on its leaf came 13 to 27 ps after the rest.
+        set driver [[$leaf_net getFirstOutput] getInst]
+        set parent ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set parent [$iterm getNet]
+            }
+        }
+        if {$parent eq ""} {
+            error "clock: the leaf buffer [$driver getName] of $name/clk has no input net"
+        }
+        set buffer_name clock_sram_[regsub -all {\W} $name _]
+        clock_buffer $buffer_name $parent [list $pin] $x $y $::env(CLOCK_SRAM_BUFFER)
+        puts [format "clock: %s/clk on a %s of its own (%s), driven with leaf %s of %s, %.1f um from that leaf's driver" \
+            $name $::env(CLOCK_SRAM_BUFFER) $buffer_name [lindex $best 0] $root $distance]
+        continue
+    }
+    $pin connect $leaf_net
+    puts [format "clock: %s/clk on %s of %s, %.1f um from its driver" $name [lindex $best 0] $root $distance]
 }
 
 # early branch
 
 # One buffer at the clock port drives the blocks' clock gates and the early pins, ahead of the tree's root.
 # Early pins far from the port get a chain of buffers at CLOCK_BUFFER_DISTANCE.
-
-proc clock_buffer {name input_net loads x y {master ""}} {
-    set block [ord::get_db_block]
-    if {$master eq ""} {
-        set master $::env(CLOCK_BLOCK_BUFFER)
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $net
-    foreach load $loads {
-        $load disconnect
-        $load connect $net
-    }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    return $net
-}
 
 proc find_iterm {name} {
     set slash [string last / $name]

@@ -86,6 +86,8 @@ export CLOCK_BLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_BLOCK_GATE = ICGx4_ASAP7_75t_L
 export CLOCK_BUFFER_DISTANCE = 60
 export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+# each SRAM's clock pin on a buffer of its own beside its nearest leaf (flow/common/clock_repair.tcl), the leaf's own cell
+export CLOCK_SRAM_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_BALANCE_STEP = 20
 export CLOCK_BALANCE_ROUNDS = 8
 export HOLD_SLACK_MARGIN = 10
