@@ -48,7 +48,10 @@ View                                           Made by, and what it rests on
                                                four modes and three corners: the final top database, the
                                                parasitics of that corner, the partition's model of that
                                                corner, and ``constraints/wfc_top/MODE.sdc`` without its
-                                               ``set_driving_cell`` commands.
+                                               ``set_driving_cell`` and ``set_load`` commands; in the test
+                                               modes each clock gate, which the mode holds open, gets a
+                                               generated clock with the gate's arrival and delay as its
+                                               latency (``scripts/open_gates.tcl``).
 ``verilog/LEVEL.v``                            The final netlist without fill, tap and decap cells, written from
                                                the database as the flow writes ``6_final.v``. The top's netlist
                                                instantiates ``wfc_lane``.
@@ -68,12 +71,22 @@ The kit has only a typical view of the SRAMs, so every timing arc that involves
 them, in both levels' Liberty, is an estimate. The Liberty files are timing models
 (``write_timing_model``): a setup and hold check at each input and a clock to output
 delay at each output, both relative to the clock port and including the insertion
-delay of the block's tree. The model writer sets port delays, port loads and derates
-aside, so the models hold no budget and no OCV. The constraints of the chip supply
-them. Each corner is written in a session of its own, because a session that holds
-several corners gives the fast model the slow delays. The timing models are written
-from constraints without driving cells, because the model writer would add the
-delay of the clock port's driver to every arc.
+delay of the block's tree. The model writer sets port delays and derates aside, so
+the models hold no budget and no OCV. The constraints of the chip supply them. Each
+corner is written in a session of its own, because a session that holds several
+corners gives the fast model the slow delays. The timing models are written from
+constraints without driving cells and without output loads, because the model
+writer adds the delay of the clock port's driver to every arc and the SDC's load to
+the load of every output arc (13 ps at each output of the partition's fast view with
+its 10 fF, 195.4 against 182.4 ps at ``blk_data[40]`` on the database of run lane-13).
+
+Each clock to output arc is the late path of its corner without derates, also in
+the fast model: at FF, ``blk_data[40]`` reads 182.4 ps in the model at 1.44 fF, where
+the partition's own early path at 10 fF reads 182.9 ps before the early derate
+(173.8 ps after it), and its late path 193.7 ps. A top timed with the models therefore
+reads hold across the partition boundary some 10 to 20 ps better than flat timing of
+both netlists does; hold across the boundary is judged flat (``make own-flat-timing``),
+and the top's ECO repairs hold with a margin of 15 ps.
 
 The scan chain descriptions are written by ``make chains`` (Test chapter).
 

@@ -101,3 +101,8 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/wfc_lane/final.gds
 # endpoint of the top (run top-08). Hold is repaired after the clock tree with placement parasitics, with 10 ps
 # of margin, and what sign-off still finds is mended by an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing stops after 24 passes. The last markers stay for the ECO, which routes again every net that the
+# router's report names (ECO_DRC_REPORT in the Makefile): run top-10 ended its 64 passes with one marker, and run
+# top-11 had 2 markers from its seventh pass on, at about 1.4 minutes a pass at eight threads.
+export DETAILED_ROUTE_END_ITERATION = 24

@@ -138,16 +138,20 @@ printed and stops only the parts that need its results. The run closes with a ta
 the parts and fails when any part failed or could not start. A clean clone of commit
 236f3d9 passed in 18.6 minutes (1,115 s), one of 947b958 in 17.6 minutes beside a
 top build of eight threads, and one of 250312d (the flow of run top-10) in 21.8
-minutes (1,311 s) beside a drc run of six threads and the hand-off build.
+minutes (1,311 s) beside a drc run of six threads and the hand-off build, and one of
+3832a68 in 24.5 minutes (1,473 s) beside the top's detailed routing at eight threads.
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`), each from the stage whose inputs changed, and stops at a
-failed stage. It then runs `signoff run` on `wfc_lane` and then on `wfc_top` (8 cores,
-into `build/signoff/`), and `make own-checks`. It also writes the bump feed points
-again from the top's floorplan and compares them with `signoff/wfc_top_sources.toml`;
-a difference fails the run and is mended by `make bump-sources`. It ends with one
-table of every verdict, also in `build/signoff-summary.txt`, and fails unless every
-row is PASS. It takes hours, so it runs outside CI.
+failed stage. The partition's `signoff run` (8 cores, into `build/signoff/`) runs
+beside the top's build; once both have ended, the top's `signoff run` runs beside
+the gate-level tests (`make own-dft`), and flat timing, the targets and the DRC
+stand-in follow it, since they read its parasitics and report. It also writes the
+bump feed points again from the top's floorplan and compares them with
+`signoff/wfc_top_sources.toml`; a difference fails the run and is mended by
+`make bump-sources`. It ends with one table of every verdict, also in
+`build/signoff-summary.txt`, and fails unless every row is PASS. It takes hours, so
+it runs outside CI.
 
 ## Building
 
