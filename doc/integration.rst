@@ -33,7 +33,10 @@ View                                           Made by, and what it rests on
 ``lef/wfc_lane.lef``                           The abstract that the top was built with
                                                (``flow/common/abstract.tcl``, ``write_abstract_lef
                                                -bloat_occupied_layers``): pins on M4 and M5, supply pins on
-                                               M6, obstructions on M1 to M6.
+                                               M6, obstructions on M1 to M6 over the whole outline (from the
+                                               commit after run top-11; before it the obstruction stopped
+                                               1.08 um short of the right edge and 1.06 um short of the
+                                               bottom, where the top's router ran wires).
 ``lef/wfc_top.lef``                            ``scripts/handoff_layout.tcl`` from the top's database: the
                                                outline, the signal pins as placed, the M9 straps of each rail
                                                as supply pins, and obstructions over the L.

@@ -535,7 +535,13 @@ output arc (with the 10 fF load, each output arc of the fast view of run lane-13
 They take instead the slew that the top's lane clock gate gives ``clk`` (47, 32 and
 24 ps at SS, TT and FF, ``VIEW_CLOCK_SLEWS``), since the partition's tree is slower
 behind a slower edge. Views of the final database carry the tree's insertion delay
-and its extracted parasitics.
+and its extracted parasitics. The abstract's obstruction covers the whole outline on
+M1 to M6: the bloated obstruction that ``write_abstract_lef`` draws stops 1.08 um
+short of the right edge and 1.06 um short of the bottom, where the partition has no
+shape, and the top's router ran wires in that strip against the obstruction's edge
+(M2 spacing markers of ``blk_data[49]`` at the right edge of ``u_lane1`` and
+``u_lane2`` in runs top-10 and top-11, and a DRT-0206 connectivity stop on
+``s_axis1_tdata[11]`` there in top-11's ECO). No pin lies in the strip.
 
 ``ci-place`` fails on an unconstrained endpoint (``check_setup``), a constraint that
 matches nothing, a macro that is unplaced, outside the core or overlapping another,
@@ -621,7 +627,9 @@ once the M7 straps were cut out of the corridor between ``u_lane1`` and the notc
 eight threads (11,616 violations after the first pass, then 1,563 and 1,157). Fill
 and a GDS with the partitions' GDS merged in followed. In run top-10 detailed
 routing took 81 minutes and ended with one M2 spacing marker between
-``blk_data[49]`` and ``u_lane1``'s obstruction, which the ECO routed again.
+``blk_data[49]`` and ``u_lane1``'s obstruction, which the ECO routed again. In run
+top-11 it took 124 minutes: 2 markers of the same kind at ``u_lane1`` and ``u_lane2``
+from the seventh pass to the 64th, which the flow now ends after 24 passes.
 
 Hold is repaired after the clock tree only, since the flow's repair at global routing
 re-routes the design after every buffer. ``make eco-top`` then works on the routed
@@ -641,3 +649,16 @@ again. In run top-10 the first round inserted 28 buffers for slew, two for setup
 and 39 for hold, with margins of 5 ps, and routed clean in one start; sign-off then
 read one setup endpoint 0.4 ps and one hold endpoint 4.0 ps short, 3.1 and 9.2 ps
 below the ECO's estimates, hence the larger margins.
+
+In run top-11 the ECO with margins of 10 and 15 ps inserted 29 buffers for slew and
+1,746 for hold in ``func`` (1,832 endpoints below 15 ps, since the clock stage repairs
+hold to 10 ps), and its setup repair stopped at -2.6 ps on the ``m_axis_tready`` path
+into ``u_out_buffer/queue_entry2[80]``. The ``shift`` session's five hold buffers then
+stopped the incremental global router with GRT-0116 (congestion), on a database whose
+layers were used at most 20% at global routing; a later session now lets the detailed
+router settle such congestion (``-allow_congestion``). Its routing stopped twice: on
+``u_index/read_index[4]``'s scan enable pin (DRT-1231), which the second start routed
+past, and then with DRT-0206 (checkConnectivity) on ``s_axis1_tdata[11]`` at the right
+edge of ``u_lane1``, in the strip that the partition's abstract left unobstructed
+(see the views above), after holding 2 markers from its sixth pass. The ECO's routing
+now stops after ``DETAILED_ROUTE_END_ITERATION`` passes as the flow's does.

@@ -171,7 +171,16 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets routed again, $moved cells new, moved or resized, [llength $neighbours] cells beside them"
 global_connect
-global_route -end_incremental
+# A session that starts from the first session's placed ECO (ECO_INPUT_DB) routes its few nets beside the ones that
+# the first session routed globally and that have no wires yet. In run top-11 the incremental router stopped there
+# with GRT-0116 (congestion) after the shift session's 5 hold buffers, although the first session had routed its
+# 3,577 nets without it and no layer was used above 20% at global routing. Such a session lets the detailed router,
+# whose markers the ECO's routing and sign-off read, settle the congestion.
+if {$input ne "5_2_route.odb"} {
+    global_route -end_incremental -allow_congestion
+} else {
+    global_route -end_incremental
+}
 
 # With ECO_ROUTE = 0 the placed and globally routed ECO is written for flow/common/eco_route.tcl, which runs
 # the detailed routing in a session of its own and can be started again with more nets to route.

@@ -46,6 +46,10 @@ set arguments {-verbose 1}
 if {[info exists ::env(OR_SEED)]} {
     lappend arguments -or_seed $::env(OR_SEED)
 }
+# the flow's own limit on the router's passes (run top-11: the ECO's routing held 2 markers from its sixth pass)
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments
 if {![design_is_routed]} {
     error "eco_route: the design has unrouted nets"
