@@ -84,12 +84,13 @@ the load of every output arc (13 ps at each output of the partition's fast view 
 its 10 fF, 195.4 against 182.4 ps at ``blk_data[40]`` on the database of run lane-13).
 
 Each clock to output arc is the late path of its corner without derates, also in
-the fast model: at FF, ``blk_data[40]`` reads 182.4 ps in the model at 1.44 fF, where
-the partition's own early path at 10 fF reads 182.9 ps before the early derate
-(173.8 ps after it), and its late path 193.7 ps. A top timed with the models therefore
-reads hold across the partition boundary some 10 to 20 ps better than flat timing of
-both netlists does; hold across the boundary is judged flat (``make own-flat-timing``),
-and the top's ECO repairs hold with a margin of 15 ps.
+the fast model: at FF and a load of 10 fF, ``blk_data[40]`` reads about 193.0 ps in
+the model (between 188.0 ps at 5.76 fF and 194.8 ps at 11.52 fF), within 1 ps of
+the partition's own late path before derates (193.7 ps), where its early path
+reads 182.9 ps. A top timed with the models therefore reads hold across the partition
+boundary better than flat timing of both netlists does: by 12.5 ps at FF and 14.3 ps
+at SS on run top-11. Hold across the boundary is judged flat (``make
+own-flat-timing``), and the top's ECO repairs hold with a margin of 15 ps.
 
 The scan chain descriptions are written by ``make chains`` (Test chapter).
 
@@ -149,6 +150,19 @@ and the read-back of the top's ``shift`` and ``capture`` Liberty found no arc fr
 ``s_axis0_tvalid`` or ``s_axis3_tdata[0]`` to ``clk``. A fast view written with ideal
 input transitions in place of the input drivers came out identical byte for byte, so
 the drivers are not the cause. Hold across the boundary is judged flat.
+
+Two causes were found after top-10. The model writer added the SDC's 10 fF output load
+to every output arc of the partition's views (13 ps), and the check's test-mode
+sessions gave the generated clocks on the open clock gates no latency, so the
+registers behind the gates were clocked at 0 (the ``mbist`` figures above). With the
+views written without the load and the gates timed as in flat timing
+(``scripts/open_gates.tcl``), the check's ``func`` sessions on the routed database of
+run top-11, before its ECO, read boundary hold 69.1 ps at SS and 13.0 ps at FF
+against 54.8 and 0.5 ps flat, and passed; on top-10's views its ``mbist`` sessions
+read hold 1.1 and -4.0 ps against 1.0 and -3.8 ps flat. The views remain optimistic
+at the boundary by 12 to 15 ps, since the model writer gives the late path at every
+corner. ``make handoff`` has not run whole on a final database since; the top's
+test-mode Liberty with the open gates' generated clocks is not yet exercised.
 
 Outline and pins
 ----------------

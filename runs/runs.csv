@@ -27,3 +27,4 @@ lane-14,wfc_lane,full sign-off with the frozen limits (SIGNOFF PASS),+95.3,0.0,+
 lane-15,wfc_lane,full sign-off after the top's RTL change (SIGNOFF PASS),+95.3,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 top-09,wfc_top,routed; signoff run without drc (SIGNOFF FAIL; ECO stopped),-20.8,,-70.3,0 (global route),0 (router); deck not run,4756.9
 top-10,wfc_top,routed and ECO (first round); signoff run without coverage and mutants (SIGNOFF FAIL),-0.4,-0.4 (func SS),-4.0 (func FF),0 (global route),0 (router after the ECO); 1185 DRC markers (M4.W.3; tool row),4771
+top-11,wfc_top,routed; ECO routing stopped (DRT-0206 at the partition's unobstructed edge); signoff --only parasitics,clocks,slack before the ECO,-31.9,,-4.6 (func FF),0 (global route),2 (router: M2 spacing at the partitions' edge),

@@ -66,3 +66,113 @@ check's ``mbist`` session then read setup -0.3 ps and hold 1.1 ps at SS, and
 160.5 ps and -4.0 ps at FF, against 1.0/-0.5 and 160.6/-3.8 ps flat; its boundary
 hold stayed optimistic (89.9 against 45.4 ps at SS, 21.9 against -2.6 ps at FF),
 since those views still carried the output load.
+
+Routing
+-------
+
+Global routing ended without overflow (total wire length 310,750 um). Detailed routing
+took 124 minutes at eight threads (part of it beside a CI run): 11,881 violations
+after the first pass, then 1,485, 1,110, 89, 14, 14, and 2 from the seventh pass to
+the 64th, both M2 spacing markers of ``blk_data[49]`` against the obstruction of
+``u_lane1`` and ``u_lane2`` at their right edges (one such marker in top-10). The
+flow now ends detailed routing after 24 passes (``DETAILED_ROUTE_END_ITERATION``)
+and leaves the markers to the ECO.
+
+ECO
+---
+
+``make eco-top`` with margins of 10 ps (setup) and 15 ps (hold):
+
+.. code-block:: text
+
+   eco: 5_2_route.odb with func.sdc
+   worst slack max -30.3
+   worst slack min -0.5
+   [INFO RSZ-0038] Inserted 29 buffers in 25 nets.
+   ... setup repair: 74 endpoints, WNS -30.273 -> -2.596 at u_out_buffer/queue_entry2[80] (stuck from iteration 7)
+   [INFO RSZ-0046] Found 1832 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1746 hold buffers.
+   eco: 3577 nets routed again, 1790 cells new, moved or resized, 0 cells beside them
+   eco: 5_eco_placed.odb with shift.sdc
+   worst slack min 13.2
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The hold margin of 15 ps, 5 ps above the clock stage's, took 1,832 endpoints. The
+``shift`` session's incremental global routing then stopped with GRT-0116 on a
+database whose layers were used at most 20%; sessions after the first now pass
+``-allow_congestion`` and leave the congestion to the detailed router. Started again,
+the ECO's routing stopped on ``u_index/read_index[4]``'s scan enable pin (DRT-1231),
+which the second start, with that flop's five nets routed again, got past; the second
+start held 2 markers from its sixth pass and then stopped in post-processing:
+
+.. code-block:: text
+
+   INSTTERM: (INST/CELL/TERM/NET) input108 BUFx2_ASAP7_75t_L A s_axis1_tdata[11]
+   [ERROR DRT-0206] checkConnectivity error.
+
+at (144.8, 170.0) um, inside the last 1.08 um of ``u_lane1``, where its abstract has
+no obstruction (``RECT 0 1.063 135.324 72.36`` on M1 to M6 of an outline 136.404 um
+wide). The same strip held the markers of the main routing. The abstract is now
+obstructed over the whole outline on M1 to M6 (``flow/common/abstract.tcl``; no pin
+lies in the strip, and the slow view's Liberty is unchanged byte for byte). Run
+top-11 therefore has no final database; top-10's stands.
+
+Figures on the routed database, before the ECO
+----------------------------------------------
+
+The ECO touches no clock net, so the clock figures of the routed database are those
+that a final database of this build would have. ``signoff run --only
+parasitics,clocks,slack --out build/so-top11pre`` (8 minutes) and ``make
+own-flat-timing``'s script on the routed netlist with those parasitics:
+
+.. code-block:: text
+
+   signoff: clock_latency_ns=0.297 clock_skew_ns=0.047 port_skew_ns=0.036 clock_slew_ps=35.2
+   signoff: setup -31.9 ps (func, mbist at SS; 22 endpoints in u_merge), hold -4.6 ps at FF (scan_in[24])
+
+   mode     corner   setup_ps    hold_ps    skew_ps boundary_hold
+   func     slow       -31.9        6.0       92.2         54.8
+   shift    slow       276.1        0.6       92.2         54.8
+   capture  slow       276.1        0.6       92.2         54.8
+   mbist    slow       -31.9        0.3       92.2         54.8
+   func     fast       172.6       -6.2       75.1          0.5
+   shift    fast       441.3       -3.6       75.1          0.5
+   capture  fast       441.3       -3.6       75.1          0.5
+   mbist    fast       169.9       -4.4       75.1          0.5
+   skew: earliest 261.1 ps at u_regs/g_drop[10].count[4]$_SDFFE_PN0P_/CLK,
+         latest 353.4 ps at u_lane3/u_page_buffer/u_sram0/u_macro/clk (SS)
+
+Skew across the hierarchy is 92.2 ps at SS and 75.1 ps at FF (top-10: 100.2 and
+81.3 ps); the latest pin is now a page SRAM inside ``u_lane3``, which the partition
+keeps on its leaf. Hold across the partition boundaries is +0.5 ps at FF before any
+ECO hold repair (top-10 after its ECO: -2.6 ps). The setup and hold misses above are
+the endpoints that the ECO repairs.
+
+The hand-off check's ``func`` sessions (``scripts/handoff_check_timing.tcl``) on this
+routed netlist, with the new views and signoff's parasitics:
+
+.. code-block:: text
+
+   func     SS       setup       hold   boundary
+   flat              -31.9        6.0       54.8
+   abstract          -31.9        0.0       69.1
+   handoff_check_timing: PASS wfc_top func SS
+   func     FF       setup       hold   boundary
+   flat              172.6       -6.2        0.5
+   abstract          170.3       -4.4       13.0
+   handoff_check_timing: PASS wfc_top func FF
+
+The views read boundary hold 14.3 and 12.5 ps above flat timing (top-10: 44.5 and
+24.5 ps), within the check's 20 ps; what remains is the model writer's late path.
+
+Mutants
+-------
+
+``signoff run signoff/wfc_top.toml --only mutants`` at commit 3832a68 (5 minutes):
+25 of 30 caught over all modules (bar 26) and 18 of 20 in control logic (bar 14).
+The draw changed since the last run, since the RTL gained the BIST drain at the lane
+gates: the survivor ``~lane_idle`` of the old draw left it, and its new entry
+(``|bist_drain`` stuck at 0) is caught by ``mbist_restart``. The five survivors and
+why no port shows them are listed in ``signoff/pending``. Runs with ``patience`` 4
+and 16 gave the same result: the proofs keep their 20 s limit.
