@@ -541,7 +541,9 @@ short of the right edge and 1.06 um short of the bottom, where the partition has
 shape, and the top's router ran wires in that strip against the obstruction's edge
 (M2 spacing markers of ``blk_data[49]`` at the right edge of ``u_lane1`` and
 ``u_lane2`` in runs top-10 and top-11, and a DRT-0206 connectivity stop on
-``s_axis1_tdata[11]`` there in top-11's ECO). No pin lies in the strip.
+``s_axis1_tdata[11]`` there in top-11's ECO). No pin lies in the strip. With it the
+top's global routing of the top-11 build ended without overflow at 10.91% use
+(310,691 um; runs/top-11.rst); its detailed routing has not run yet.
 
 ``ci-place`` fails on an unconstrained endpoint (``check_setup``), a constraint that
 matches nothing, a macro that is unplaced, outside the core or overlapping another,

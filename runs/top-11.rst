@@ -176,3 +176,21 @@ gates: the survivor ``~lane_idle`` of the old draw left it, and its new entry
 (``|bist_drain`` stuck at 0) is caught by ``mbist_restart``. The five survivors and
 why no port shows them are listed in ``signoff/pending``. Runs with ``patience`` 4
 and 16 gave the same result: the proofs keep their 20 s limit.
+
+The full-outline obstruction at global routing
+----------------------------------------------
+
+The top was taken again to global routing from synthesis in a clone of commit 2ddcb19
+with the partition's views written anew (``make cts-top`` and the flow's ``5_1_grt``,
+eight threads, 29 minutes, beside a CI run). The abstract's M1 to M6 obstruction now
+covers the outline (``RECT 0.000 0.000 136.404 72.360``). The clock stage and its hold
+repairs gave the same figures as top-11 (worst slack 1.5 ps setup, -1.8 ps hold before
+the scan-mode sessions, 10.0 ps after each), and global routing ended without overflow:
+
+.. code-block:: text
+
+   Total          3962797        432458           10.91%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 310691 um
+
+(top-11: 4,100,564 tracks, 10.55% used, 310,750 um). Detailed routing of this database
+has not run.
