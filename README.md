@@ -60,9 +60,10 @@ read boundary hold within 12.5 to 14.3 ps of flat timing (the hand-off check pas
 on it). Its ECO did not finish: the routing stopped with DRT-0206 in a 1.08 um strip
 at the partition's right edge that the partition's abstract left unobstructed, where
 the router had also left its last M2 markers in top-10 and top-11. The abstract is
-now obstructed over the whole outline, and the ECO's later sessions pass congestion
-to the detailed router; neither has been built yet, so top-11 has no final database
-and its figures are those of a routed database before the ECO. `make handoff` has
+now obstructed over the whole outline (the top's global routing with it ends without
+overflow), and the ECO's later sessions pass congestion to the detailed router;
+neither has been through detailed routing yet, so top-11 has no final database and
+its figures are those of a routed database before the ECO. `make handoff` has
 not run whole since top-10. Each miss stands in `signoff/pending` with its figure and
 cause, and `runs/top-10.rst` and `runs/top-11.rst` record the runs. The figures
 below come from runs lane-13 to lane-15 and top-10, built from commit 55e8c4a (top)
