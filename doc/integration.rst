@@ -52,9 +52,11 @@ View                                           Made by, and what it rests on
                                                parasitics of that corner, the partition's model of that
                                                corner, and ``constraints/wfc_top/MODE.sdc`` without its
                                                ``set_driving_cell`` and ``set_load`` commands; in the test
-                                               modes each clock gate, which the mode holds open, gets a
-                                               generated clock with the gate's arrival and delay as its
-                                               latency (``scripts/open_gates.tcl``).
+                                               modes the pin that holds each clock gate open (SE in
+                                               ``shift`` and ``capture``, ENA in ``mbist``) is disconnected
+                                               in the session's netlist, so that each gate passes the clock
+                                               with its own delay; the session fails if a gate pin is still
+                                               held at 1 or a gate's output has no arrival.
 ``verilog/LEVEL.v``                            The final netlist without fill, tap and decap cells, written from
                                                the database as the flow writes ``6_final.v``. The top's netlist
                                                instantiates ``wfc_lane``.
@@ -161,8 +163,20 @@ run top-11, before its ECO, read boundary hold 69.1 ps at SS and 13.0 ps at FF
 against 54.8 and 0.5 ps flat, and passed; on top-10's views its ``mbist`` sessions
 read hold 1.1 and -4.0 ps against 1.0 and -3.8 ps flat. The views remain optimistic
 at the boundary by 12 to 15 ps, since the model writer gives the late path at every
-corner. ``make handoff`` has not run whole on a final database since; the top's
-test-mode Liberty with the open gates' generated clocks is not yet exercised.
+corner.
+
+The top's test-mode Liberty was first written with the generated clocks of the flat
+timing on the open gates. Run on top-11's routed database (with top-11's parasitics
+from ``signoff run --only parasitics``), its ``shift`` session ended in a segmentation
+fault of openroad (``get_property`` of an arrival before any timing update), and once
+the timing was updated first, the read-back again found no arc from
+``s_axis0_tvalid`` or ``s_axis3_tdata[0]`` to ``clk`` in the ``shift`` and ``capture``
+models: OpenSTA gives a gate whose SE or ENA is held at 1 no arrival at GCLK, and the
+model writer writes no arc against a generated clock, since it is not a port. The
+sessions now disconnect the pin that holds each gate open (nothing is written to the
+database), and the read-back passes for all 15 libraries on the same database. The
+session's own check was seen to fail once: with SE left connected in ``shift`` it
+stops with the six gate pins held at 1.
 
 Outline and pins
 ----------------

@@ -38,17 +38,55 @@ set channel [open $sdc w]
 puts $channel [join $kept \n]
 close $channel
 
-# In the test modes every clock gate is open, and OpenSTA passes no edge through a gate held open by case
-# analysis: a generated clock on each gate, as in the flat timing (scripts/open_gates.tcl), times the registers
-# and partitions behind it.
-source [file join [file dirname [info script]] open_gates.tcl]
-set gates [open_gates_measure $mode clk]
+# In the test modes every clock gate is open: by its test enable (SE) in shift and capture, by its enable (ENA)
+# while the BIST request holds in mbist. OpenSTA passes no edge through a gate whose SE or ENA case analysis
+# holds at 1 (GCLK has no arrival), and the generated clocks with which the flat timing times such gates
+# (scripts/open_gates.tcl) are not ports, so write_timing_model writes no arc against them: the shift and capture
+# models of top-10 had no arc from s_axis0_tvalid to clk. For the model the pin that holds each gate open is
+# disconnected in this session's netlist, before the constraints are read, so that every gate passes the clock
+# with its own delay, as an open gate does; nothing is written back to the database. The session then checks that
+# no gate pin is held at 1 and that every gate's output has an arrival, and fails otherwise.
+set gate_pin [dict get {func {} shift SE capture SE mbist ENA} $mode]
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {![llength $gates]} {
+    error "handoff: no clock gate found in build/wfc_top/final.odb"
+}
+if {$gate_pin ne ""} {
+    foreach gate $gates {
+        set pin [get_pins [get_full_name $gate]/$gate_pin]
+        disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    puts "handoff: $gate_pin of [llength $gates] clock gates disconnected for the $mode model"
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-open_gates_create $gates
-set_propagated_clock [all_clocks]
+
+# get_property reads no arrival before a timing update has built the graph (openroad ends in a segmentation
+# fault in Graph::pinVertices), so the timing is updated first
+sta::find_timing_cmd 1
+set held {}
+set dark {}
+foreach gate $gates {
+    set name [get_full_name $gate]
+    foreach pin_name {SE ENA} {
+        set pin [get_pins $name/$pin_name]
+        if {[llength [get_nets -quiet -of_objects $pin]] && [sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held $name/$pin_name
+        }
+    }
+    set arrival [get_property [get_pins $name/GCLK] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend dark $name
+    }
+}
+if {[llength $held]} {
+    error "handoff: clock gate pins held at 1 in $mode: $held"
+}
+if {[llength $dark]} {
+    error "handoff: no clock arrival at the output of [llength $dark] clock gates in $mode, as [lindex $dark 0]"
+}
 
 write_timing_model -library_name [file rootname [file tail $out]] $out
 puts "handoff: wrote $out"

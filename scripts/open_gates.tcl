@@ -1,5 +1,5 @@
 # Open clock gates in the test modes, for sta sessions that time a level with its built clock tree
-# (scripts/flat_timing.tcl, scripts/handoff_check_timing.tcl, scripts/handoff_liberty.tcl).
+# (scripts/flat_timing.tcl, scripts/handoff_check_timing.tcl).
 #
 # Every clock gate is open in the test modes (by test_mode in shift and capture, by the BIST request in mbist),
 # but OpenSTA passes no edge through an ICG whose ENA or SE is held at 1 by case analysis, which would leave the
