@@ -74,10 +74,15 @@ if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING)} {
 }
 # Only new and resized cells move: the others are locked while the new ones are legalised. A pin next to a
 # moved cell can lose its access in the detailed router (DRT-1231 on the top in run top-09, whose ECO moved 52
-# cells that it had not changed).
+# cells that it had not changed). A resized cell stays free, since a larger master can overlap its neighbour: the
+# partition's ECO in the clean-checkout sign-off run of commit 9696a4d locked its two resized cells with the rest,
+# and the placement check failed (DPL-0033, u_predictor/_14384_ grown to AND2x2 under a flop).
+set places_resized [locations $block]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_resized $name]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
