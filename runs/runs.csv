@@ -28,3 +28,6 @@ lane-15,wfc_lane,full sign-off after the top's RTL change (SIGNOFF PASS),+95.3,0
 top-09,wfc_top,routed; signoff run without drc (SIGNOFF FAIL; ECO stopped),-20.8,,-70.3,0 (global route),0 (router); deck not run,4756.9
 top-10,wfc_top,routed and ECO (first round); signoff run without coverage and mutants (SIGNOFF FAIL),-0.4,-0.4 (func SS),-4.0 (func FF),0 (global route),0 (router after the ECO); 1185 DRC markers (M4.W.3; tool row),4771
 top-11,wfc_top,routed; ECO routing stopped (DRT-0206 at the partition's unobstructed edge); signoff --only parasitics,clocks,slack before the ECO,-31.9,,-4.6 (func FF),0 (global route),2 (router: M2 spacing at the partitions' edge),
+signoff-01,wfc_lane,make signoff from a clean clone of 9696a4d: slew ECO stopped in legalisation (DPL-0033 on a resized cell that was locked),,,,0 (global route),,
+signoff-02,wfc_lane,make signoff from a clean clone of d27d90c: final database and full sign-off (SIGNOFF PASS; lock not compared in that clone),,,,0 (global route),0 (router and deck),
+signoff-02,wfc_top,make signoff from a clean clone of d27d90c: stopped in global routing when the machine stopped,,,,,,
