@@ -54,6 +54,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments
 if {![design_is_routed]} {
     error "eco_route: the design has unrouted nets"
 }
+# design_is_routed does not see a port that the router left without a stub (flow/common/port_contact.tcl)
+source [file join [file dirname [file normalize [info script]]] port_contact.tcl]
+set open_ports [port_contact_check $block]
+if {[llength $open_ports] > 0} {
+    error "eco_route: [llength $open_ports] ports touch no wire of their net after the detailed routing: [join [lrange $open_ports 0 19] {, }]"
+}
+puts "eco_route: all $::port_contact_checked signal ports touch their nets' wires"
 estimate_parasitics -global_routing
 puts "eco_route: after the repair"
 report_check_types -max_slew -max_capacitance -violators
