@@ -1,0 +1,102 @@
+signoff-03: clean-checkout make signoff of d27d90c
+==================================================
+
+``make signoff THREADS=8`` in a fresh clone of commit d27d90c, beside the locked
+specification so that ``lock`` is compared, with an empty ``build/``. Every stage ran
+from synthesis. The same commit's CI (``.ci/run`` on a clean clone) passed beside the
+partition's build in 17.7 minutes (1,059 s).
+
+Partition
+---------
+
+``final-lane`` and ``eco-lane`` passed (synthesis to the ECO's GDS in 77 minutes,
+with the CI run beside it). Its ``signoff run``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        72 of 72 items passed, 271 s
+   PASS  drc          3 of 3 items passed, 893 s
+   PASS  mutants      2 of 2 items passed, 909 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... setup_slack_ns=0.086669 hold_slack_ns=0.005623 ... power_mw=27.311 ...
+   SIGNOFF PASS wfc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/wfc_lane.toml --release`` (six cores, its own ``--out``) on the
+same database, beside the top's build, also gave SIGNOFF PASS with the same 29 checks
+in 21 minutes. Setup slack reads 86.7 ps against 95.3 ps in run lane-13; the figure
+is within the record's 2% of the period.
+
+Top: build
+----------
+
+``final-top`` passed: global routing without overflow (10.91% of the resources,
+310,691 um, the same as the global route of the full-outline abstract judged in a
+clone before), detailed routing capped at 24 passes in 104 minutes (6,240 s, peak
+27.6 GB), three markers left to the ECO.
+
+``eco-top`` passed. Its functional session read setup -30.1 ps and hold +0.4 ps before
+the repair (global-route parasitics), inserted 24 slew buffers and 1,740 hold buffers,
+and routed 3,554 nets again; the shift session added four cells and the capture
+session none. The first detailed routing stopped with DRT-1231 on
+``u_index/read_index[4]``'s SE pin; the second start, with that cell's nets routed
+again too, ended with two M2 spacing markers of ``blk_data[49]`` against the
+partition's obstruction at x = 145.03 um, and read setup +7.7 ps and hold +15.0 ps
+at its estimate.
+
+Top: sign-off
+-------------
+
+The top's ``signoff run`` (eight cores, beside the gate-level tests):
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 837 s
+           fail SS: 1 of 33848 loaded nets have no or partial parasitics (unrouted or open?): clk
+   FAIL  slack        96 of 97 items passed, 867 s
+           fail pending/*: nothing fails under the pending row wfc_top:slack:*: remove the row
+   FAIL  lvs          5 of 7 items passed, 1178 s
+           fail shorts: 1 shorts: net3902 to s_axis1_tdata[12] to s_axis1_tdata[15] to s_axis1_tvalid
+           fail opens: 1 of 33874 nets open: clk (port clk on M4 at 144.948 165.160 um does not reach clock_early/A)
+
+The ECO's detailed routing left two faults at the inner edge of the L, where the
+top's ports enter, and reported neither:
+
+* The port ``clk`` is open. Its net joins the port (M4 pin at x 144.852 to
+  145.044 um, y 165.148 to 165.172 um) to ``clock_early/A`` and to the repair buffer
+  ``wire4641``. In the routed database before the ECO its wire reached the pin by an
+  M5 stub at x = 144.876 um; in ``5_eco_placed.odb``, which the ECO's routing reads,
+  the stub is still there; after that routing it is gone, and the wire joins only the
+  two cells. The ECO did not destroy that net's wire (neither cell changed), so the
+  detailed router tore it up in its own repair and routed it again without the port.
+  Both routings warn ``DRT-0421 Term clk has no pins on routing grid``, as for most
+  ports on that edge. ``design_is_routed`` passed, and extraction only warned
+  (``RCX-0114 Net clk does not start from an iterm or a bterm``).
+* ``net3902`` is shorted to ``s_axis1_tdata[12]``, ``s_axis1_tdata[15]`` and
+  ``s_axis1_tvalid``; signoff's routing check marks end-of-line keep-out between
+  ``net3902`` and ``s_axis1_tdata[12]`` at (144.67, 169.82) um on M4, next to the
+  same edge. The router's own report holds no short. No wire of another net overlaps
+  a port's pin shape there (a trial check of every port pin against every wire found
+  none and was not kept, since it does not show this fault).
+
+The slack check passes on every endpoint, in every mode, at SS and FF, but with the
+``clk`` net's extraction missing, so it does not stand for the design; its pending
+row has to go (signoff fails a row under which nothing fails).
+
+Cause and what follows
+----------------------
+
+Both faults lie where the top's ports are off the routing grid. The flow's first
+detailed routing joined them; the ECO's routing, which starts from a routed
+database, did not keep them. Changes after this run:
+
+* ``flow/common/port_contact.tcl``: every signal port must touch a wire shape of its
+  net on the pin's layer. It fails on this run's final database (``clk``) and passes
+  on the routed database before the ECO (342 ports) and on the partition (149).
+* ``flow/common/eco_route.tcl`` runs it after the detailed routing; a port that no
+  wire touches has its net's wire destroyed and is routed once again, and the stage
+  fails if the port is still open.
+
+The short is not yet caught by a check of the flow, and the ports are still off the
+grid; placing the top's pins on the routing tracks is the fix at the cause, and needs
+the top built again from its floorplan.
