@@ -100,3 +100,42 @@ database, did not keep them. Changes after this run:
 The short is not yet caught by a check of the flow, and the ports are still off the
 grid; placing the top's pins on the routing tracks is the fix at the cause, and needs
 the top built again from its floorplan.
+
+Gate-level tests on the final netlists
+--------------------------------------
+
+``make own-dft`` ran beside the top's sign-off on the final netlists of both levels
+(``6_final.v``), and passed; the routing faults above lie outside the netlist:
+
+.. code-block:: text
+
+   chain_description: PASS, descriptions in build/dft/chains
+   SCAN PASS 6 chains
+   scan_shift: PASS wfc_lane, 6 chains
+   SCAN PASS 33 chains
+   scan_shift: PASS wfc_top, 33 chains
+   tap: GATE PASS 58 checks
+   gate_bist_tap: PASS 1 runs (TAP: IDCODE 0x157fc001, BYPASS and SCAN_MODE after trst_n and after a TMS reset)
+   clean: GATE PASS 14 checks
+   fault0: GATE PASS 14 checks ... fault10: GATE PASS 14 checks
+   gate_bist_tap: PASS 12 runs (March C- BIST over the eleven SRAMs, clean and with a fault in each)
+   XCHECK PASS
+   xcheck: PASS gate (four-state reset simulation)
+
+Hand-off views
+--------------
+
+``make handoff-views`` ran in the run's clone once the top's parasitics were
+extracted, and each view was read back by the scripts of ``make handoff-check``
+(except the timing read-back, which needs flat timing's logs):
+
+.. code-block:: text
+
+   handoff_gds: PASS (7 macros where the database places them; the partition's layout equals wfc_lane.gds)
+   handoff_check_lef: PASS wfc_lane (136404 by 72360 nm, 151 signal pins)
+   handoff_check_lef: PASS wfc_top (290088 by 328320 nm, 366 signal pins)
+   handoff_check_netlist: PASS wfc_lane (24402 cells without fill, tap and decap)
+   handoff_check_netlist: PASS wfc_top (33290 cells without fill, tap and decap)
+   handoff_check_liberty: PASS 15 libraries
+
+The views carry the top's routing faults: its SPEF misses the ``clk`` net's parasitics.

@@ -18,65 +18,47 @@ The specification, the reference model, the RTL of both levels, the self-checkin
 testbench, the constraints of every mode and the flow of both levels are done, and
 both levels have a GDS. The block is not signed off yet.
 
-The partition `wfc_lane` is signed off: `signoff run signoff/wfc_lane.toml --record`
-gives SIGNOFF PASS with the limits frozen at RTL freeze (run lane-14, on the database
-of run lane-13, figures in `runs/signoff.csv`), and again after the top's RTL change
-(run lane-15, SIGNOFF PASS).
+The partition `wfc_lane` is signed off: `signoff run signoff/wfc_lane.toml` gives
+SIGNOFF PASS with the locked limits, and `signoff run --release` gives SIGNOFF PASS
+too, both on the database that a clean-checkout `make signoff` of commit d27d90c
+built from synthesis (run signoff-03, `runs/signoff-03.rst`), and before that on
+runs lane-13 to lane-15 (figures in `runs/signoff.csv`).
 
-The top's final database is that of run top-10, rebuilt from its floorplan with a
-clock stage that counts each partition by the routed partition's own insertion delay
-at the slew of its lane clock gate (an ICGx4), balances the top's own clock gates
-against its ungated registers, and is followed by a hold repair in each scan mode; a
-scan stitch that keeps synchroniser first stages inside their tree's segment; and an
-ECO whose routing ran clean in one start. Its `signoff run` on the final database, with
-every check but drc, coverage and mutants, passes lock, design, bench, gate
-simulation, size, structure, equivalence, RTL, crossings, placement, macros, grid,
-routing, LVS, power, IR drop, parasitics, corners, clocks, electrical, SDC,
-constrained, exceptions, levels and goals. It misses:
+The top `wfc_top` is not signed off. Run signoff-03 (`make signoff THREADS=8` from a
+clean clone of d27d90c, about six hours) built it from synthesis through its ECO, and
+its `signoff run` passes lock, placement, size, design, structure, grid, equivalence,
+crossings, electrical, corners, macros, power, bench, coverage, gate simulation, IR
+drop, exceptions, constrained, clocks, SDC and RTL, and slack on every endpoint in
+every mode at SS and FF. It fails:
 
-* slack on two single endpoints: setup -0.4 ps from `m_axis_tready` into the output
-  queue, and hold -4.0 ps at FF from `scan_in[24]` into its chain's first flop
-  (top-09: -20.8 ps setup, -19.7 ps hold, -70.3 ps removal in the scan modes);
+* routing, LVS and parasitics: the ECO's detailed routing left the port `clk` open
+  (its wire no longer reaches the pin) and ran the wire of `net3902` over the
+  pin-access wires of three `s_axis1` inputs (shorts), at the inner edge of the L,
+  where the ports lie off the routing grid; the router reported neither. The slack
+  figures rest on an extraction that misses the `clk` net. The ECO's routing now fails
+  on an open port (`flow/common/port_contact.tcl`); the short has no flow check yet, and placing the top's pins on the routing tracks is the
+  fix at the cause;
 * DRC: its rule M4.W.3 is read by the tool without the SRAM pins inside the
-  partitions (1,185 markers, the same with signoff 1.6d), and the stand-in
-  `scripts/drc_sram_pins.sh` passes;
-* the top's mutants: 25 of 30 (bar 26) at commit 3832a68, with five survivors that
-  change no port in any reachable state and that signoff's prover leaves undecided.
+  partitions (a `tool:` row; the stand-in `scripts/drc_sram_pins.sh` passes);
+* the top's mutants: 25 of 30 (bar 26), with five survivors that change no port in
+  any reachable state.
 
-Flat timing of top-10 across both levels (`make own-flat-timing`) reads a skew of
-100.2 ps at SS (0.2 ps over the 100 ps target) and 81.3 ps at FF, setup -5.2 ps, hold
--7.2 ps and hold across the partition boundaries -2.6 ps. On the final netlists of
-lane-13 and top-10, `make own-dft` passes: scan shift through all 33 chains, the TAP
-(IDCODE, BYPASS and SCAN_MODE after `trst_n` and after a TMS reset), March C- BIST
-over the eleven SRAMs clean and with a fault in each, and the four-state reset run
-(doc/test.rst).
+Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not
+marked: it needs a `make signoff` whose top has no open and no short. The hand-off
+views of run signoff-03 were built by `make handoff-views` and read back (GDS, LEF,
+netlists and the fifteen Liberty files pass); they carry the misses above.
 
-Run top-11 (commit 3832a68) gave each of the top's SRAM clock pins a buffer of its
-own and the partition views no output load, which `write_timing_model` had added to
-every output arc (13 ps), and raised the ECO's margins to 10 and 15 ps. Its routed
-database, before the ECO, reads a flat skew of 92.2 ps at SS and 75.1 ps at FF in
-every mode, and hold across the partition boundaries of +0.5 ps at FF; the views now
-read boundary hold within 12.5 to 14.3 ps of flat timing (the hand-off check passes
-on it). Its ECO did not finish: the routing stopped with DRT-0206 in a 1.08 um strip
-at the partition's right edge that the partition's abstract left unobstructed, where
-the router had also left its last M2 markers in top-10 and top-11. The abstract is
-now obstructed over the whole outline (the top's global routing with it ends without
-overflow), and the ECO's later sessions pass congestion to the detailed router;
-neither has been through detailed routing yet, so top-11 has no final database and
-its figures are those of a routed database before the ECO. `make handoff` has
-not run whole since top-10. Each miss stands in `signoff/pending` with its figure and
-cause, and `runs/top-10.rst` and `runs/top-11.rst` record the runs. The figures
-below come from runs lane-13 to lane-15 and top-10, built from commit 55e8c4a (top)
-and 7e583bc (partition), from top-11 (commit 3832a68) where named, and from the runs
-named.
+The figures below come from run signoff-03 (commit d27d90c) where the source names
+it, and otherwise from the earlier runs named: lane-13 to lane-15 and top-10, built
+from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
-| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +95.3 ps | runs/lane-13, lane-14, full `signoff run` |
-| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/lane-13, lane-14, full `signoff run` |
-| Setup, `wfc_top`, routed | no negative slack | -0.4 ps in `func` and `mbist` at SS, one endpoint (miss; -20.8 ps in top-09) | runs/top-10, `signoff run` |
-| Hold, `wfc_top`, routed | no negative slack | -4.0 ps at FF in every mode, one endpoint (`scan_in[24]`); scan-mode removal and tester-input hold pass (miss; top-09: -70.3 ps removal) | runs/top-10 |
+| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps (lane-13: +95.3 ps) | runs/signoff-03, full `signoff run` and `--release` |
+| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-03, full `signoff run` and `--release` |
+| Setup, `wfc_top`, routed | no negative slack | +7.8 ps in `func` and `mbist` at SS, but with the `clk` net's parasitics missing (its port is open); top-10: -0.4 ps | runs/signoff-03, full `signoff run` |
+| Hold, `wfc_top`, routed | no negative slack | +5.2 ps at FF in `shift` and `capture`, +6.0 ps in `func` and `mbist`, with the same missing parasitics; top-10: -4.0 ps | runs/signoff-03, full `signoff run` |
 | Partition utilisation | 54% | 53.40% routed | runs/lane-13 |
 | Channel between partitions | at most 12 um | 10.82 um | runs/top-10, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.0% (`wfc_top`), 15.9% over the chip, final databases with filler cells | `make own-targets` (lane-13, top-10) |
@@ -84,12 +66,12 @@ named.
 | Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/top-10 |
 | Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/lane-14, top-10 (goals) |
 | Coverage | 90% of lines and branches | passes at both levels | `.ci/run` |
-| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | `signoff run --only mutants`, commit 3832a68 |
+| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-03, full `signoff run` |
 | Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; 46 ps at the top's port registers; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 100.2 ps at SS and 81.3 ps at FF in every mode on top-10's final database (miss by 0.2 ps; 144.7 ps in top-09), and 92.2 ps at SS and 75.1 ps at FF on top-11's routed database before its ECO, which does not touch the clock (no final database) | runs/lane-13, top-10, top-11 (`scripts/flat_timing.tcl`) |
 | Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top (worst rail); 1.88% of both levels against 2.4% | runs/lane-14, top-10, `make own-targets` |
 | Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.09 um (top) | runs/lane-13, top-10 |
-| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: no router violation after the ECO, LVS passes, DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above) | runs/lane-13, top-10 |
-| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/lane-14, top-10 |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: the port `clk` open and `net3902` shorted to three `s_axis1` inputs after the ECO's routing, two M2 spacing markers of `blk_data[49]` at the partition's edge, DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above) (miss) | runs/signoff-03 |
+| Power | | 27.3 mW per partition on the workload (typical corner); 141.6 mW for the whole block | runs/signoff-03 (lane-14 and top-10 the same) |
 
 ![wfc_top, static drop on VSS in run top-09 (top-10 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
 
