@@ -31,3 +31,5 @@ top-11,wfc_top,routed; ECO routing stopped (DRT-0206 at the partition's unobstru
 signoff-01,wfc_lane,make signoff from a clean clone of 9696a4d: slew ECO stopped in legalisation (DPL-0033 on a resized cell that was locked),,,,0 (global route),,
 signoff-02,wfc_lane,make signoff from a clean clone of d27d90c: final database and full sign-off (SIGNOFF PASS; lock not compared in that clone),,,,0 (global route),0 (router and deck),
 signoff-02,wfc_top,make signoff from a clean clone of d27d90c: stopped in global routing when the machine stopped,,,,,,
+signoff-03,wfc_lane,make signoff from a clean clone of d27d90c: final database and full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-03,wfc_top,make signoff from a clean clone of d27d90c: routed and ECO; full sign-off (SIGNOFF FAIL: the ECO left clk open and a short at the L's inner edge),+7.8 (clk net not extracted),0.0,+5.2 (shift FF),0 (global route),2 markers (router); open clk and 3 shorts (signoff routing); 1185 DRC markers (M4.W.3; tool row),4943.1
