@@ -356,23 +356,25 @@ integration. The Test chapter gives the procedures.
 Known misses
 ------------
 
-The block is not signed off. The partition passes sign-off (runs lane-13 to
-lane-15). The top's latest run (top-10, ``runs/top-10.rst``) passes every check of
-``signoff run`` but drc, coverage and mutants except slack, and its misses stand in
-``signoff/pending`` with their figures. Those that concern integration are:
+The block is not signed off. The partition passes sign-off, also with the release
+bars (run signoff-03, a clean-checkout ``make signoff`` of commit d27d90c). The top's
+full ``signoff run`` in the same run fails; its misses stand in ``signoff/pending``
+with their figures. Those that concern integration are:
 
-* Setup of 0.4 ps on one path from ``m_axis_tready`` into the output queue, and hold
-  of 4.0 ps at FF on one path from ``scan_in[24]`` into its chain (``wfc_top:slack``).
-* Skew across the hierarchy of 100.2 ps at SS in flat timing, 0.2 ps over the limit
-  (81.3 ps at FF), and flat timing's setup of -5.2 ps and hold of -7.2 ps, with hold
-  across the partition boundaries of -2.6 ps at FF in the scan modes
-  (``flat_timing``).
-* The partition's timing views read hold across its boundary about 25 ps better
-  than flat timing does (``handoff_liberty``): time the chip's paths into the
-  partitions flat, or keep that margin.
+* After the top's ECO, the port ``clk`` is open at the L's inner edge (its wire no
+  longer reaches the pin at 144.948, 165.160 um), and the wire of ``net3902``
+  (``cfg_umax[3]`` to the four partitions) is shorted on M3 at x = 144.693 um to
+  the input wires of ``s_axis1_tdata[12]``, ``s_axis1_tdata[15]`` and
+  ``s_axis1_tvalid`` (``wfc_top:routing``, ``wfc_top:lvs``). The GDS, netlists and
+  SPEF of that run carry both faults, and the SPEF lacks the ``clk`` net.
+* Slack passes on every endpoint in every mode at SS and FF (+7.8 ps setup, +5.2 ps
+  hold), but on an extraction without the ``clk`` net (``wfc_top:parasitics``).
+* The partition's timing views read hold across its boundary 12 to 14 ps better than
+  flat timing does (``handoff_liberty``): time the chip's paths into the partitions
+  flat, or keep that margin.
 * The DRC run of the top, whose deck draws no pins for the SRAMs inside the
   partitions, a fault of the check (``wfc_top:drc``).
 * The top's mutants (``wfc_top:mutants``), which show at no port.
 
-``make handoff`` wrote the hand-off views of run top-10 (first ECO round) from its
-database; the views carry these misses.
+``make handoff-views`` wrote the hand-off views of run signoff-03 from its final
+databases, and the GDS, LEF, netlist and Liberty read-backs passed on them.
