@@ -99,8 +99,10 @@ signoff-level:
 # the targets and the SRAM-pin DRC. Make is started again for each, so that it finds the final netlists. Each
 # script prints a line "NAME: PASS ..." or "NAME: FAIL ...", and the row own-checks covers a script that printed
 # none; it is written when both parts have ended.
+# a verdict may be printed with a comma after it ("chain_description: PASS, descriptions in ...")
+comma := ,
 own_rows = grep -E '^[A-Za-z_]+: (PASS|FAIL)' $(1) | while read -r name verdict note; do \
-		$(call signoff_row,$${name%:},$$verdict,$$note,own-rows); \
+		$(call signoff_row,$${name%:},$${verdict%$(comma)},$$note,own-rows); \
 	done
 
 signoff-own-dft:
