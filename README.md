@@ -10,7 +10,7 @@ seekable block index, and holds the register port, the IEEE 1149.1 TAP and the
 memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 4.25 GS/s, with eleven SRAMs.
 
-![wfc_top, final layout](doc/images/wfc_top_final.png)
+![wfc_top, final layout of run signoff-03 (commit d27d90c), drawn by make images](doc/images/wfc_top_final.png)
 
 ## Status
 
