@@ -93,9 +93,15 @@ database, did not keep them. Changes after this run:
 * ``flow/common/port_contact.tcl``: every signal port must touch a wire shape of its
   net on the pin's layer. It fails on this run's final database (``clk``) and passes
   on the routed database before the ECO (342 ports) and on the partition (149).
-* ``flow/common/eco_route.tcl`` runs it after the detailed routing; a port that no
-  wire touches has its net's wire destroyed and is routed once again, and the stage
-  fails if the port is still open.
+* ``flow/common/eco_route.tcl`` runs it after the detailed routing, and the stage
+  fails on a port that no wire touches, so that ``make signoff`` stops at ``eco-top``
+  instead of at the top's sign-off.
+
+A repair was tried on a copy of this run's ECO-routed database (``5_2_route.odb``,
+four threads): the ``clk`` net's wire destroyed and ``detailed_route`` run again in
+the same session. Its first pass ended with 42 violations (two before), its second
+had not ended after 21 minutes, and the trial was stopped when the session ended, so
+the repair is not part of the flow.
 
 The short is not yet caught by a check of the flow, and the ports are still off the
 grid; placing the top's pins on the routing tracks is the fix at the cause, and needs
