@@ -181,3 +181,33 @@ comma, and the same logs then give PASS for both.
 ``signoff run --release`` of the top was started beside the top's sign-off and
 stopped after its first checks once the parasitics check had failed, since a
 release of this database is out of the question.
+
+Hand-off timing read-back
+-------------------------
+
+The timing read-backs of ``make handoff-check`` (``scripts/handoff_check_timing.tcl``)
+ran once flat timing's logs existed: the partition's four sessions pass, and the
+top's six fail, each on the parasitics that the open ``clk`` port leaves out
+(``3 driven nets without parasitics, as clk``). Their figures, the top timed with the
+partition's views against flat timing:
+
+.. code-block:: text
+
+   func     SS       setup       hold   boundary
+   flat               -6.4       22.5       65.2
+   abstract            7.8       12.7       66.0
+   func     FF       setup       hold   boundary
+   flat              168.6        5.6        6.9
+   abstract          173.5        6.0       10.0
+   mbist    SS       setup       hold   boundary
+   flat                7.2       12.7       88.4
+   abstract            7.3       12.5       76.7
+   mbist    FF       setup       hold   boundary
+   flat              173.2        6.1       22.5
+   abstract          173.4        6.1       20.2
+   HANDOFF wfc_top shift SS setup 239.4 hold 12.9 boundary 77.2
+   HANDOFF wfc_top capture FF setup 410.8 hold 6.0 boundary 20.9
+
+At FF the views read boundary hold 3.1 ps better than flat timing in ``func`` (12 to
+14 ps on top-11's routed database), and the test-mode Liberty of the top now times
+``shift`` and ``capture`` (top-10's had no arc from the lane inputs to ``clk``).
