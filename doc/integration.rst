@@ -369,6 +369,9 @@ with their figures. Those that concern integration are:
   SPEF of that run carry both faults, and the SPEF lacks the ``clk`` net.
 * Slack passes on every endpoint in every mode at SS and FF (+7.8 ps setup, +5.2 ps
   hold), but on an extraction without the ``clk`` net (``wfc_top:parasitics``).
+* Flat timing of both levels reads setup -6.4 ps in ``func`` at SS into the output
+  queue (``u_out_buffer/queue_entry0[78]``), skew across the hierarchy 95.4 ps at SS
+  and 71.0 ps at FF, and hold +5.6 ps, on the same extraction (``flat_timing``).
 * The partition's timing views read hold across its boundary 12 to 14 ps better than
   flat timing does (``handoff_liberty``): time the chip's paths into the partitions
   flat, or keep that margin.

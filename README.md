@@ -25,23 +25,33 @@ built from synthesis (run signoff-03, `runs/signoff-03.rst`), and before that on
 runs lane-13 to lane-15 (figures in `runs/signoff.csv`).
 
 The top `wfc_top` is not signed off. Run signoff-03 (`make signoff THREADS=8` from a
-clean clone of d27d90c, about six hours) built it from synthesis through its ECO, and
+clean clone of d27d90c, 6 hours 25 minutes) built it from synthesis through its ECO, and
 its `signoff run` passes lock, placement, size, design, structure, grid, equivalence,
 crossings, electrical, corners, macros, power, bench, coverage, gate simulation, IR
-drop, exceptions, constrained, clocks, SDC and RTL, and slack on every endpoint in
-every mode at SS and FF. It fails:
+drop, exceptions, constrained, clocks, SDC, RTL, levels and goals, and slack on every
+endpoint in every mode at SS and FF. Its verdict is SIGNOFF FAIL:
 
 * routing, LVS and parasitics: the ECO's detailed routing left the port `clk` open
   (its wire no longer reaches the pin) and ran the wire of `net3902` over the
   pin-access wires of three `s_axis1` inputs (shorts), at the inner edge of the L,
   where the ports lie off the routing grid; the router reported neither. The slack
   figures rest on an extraction that misses the `clk` net. The ECO's routing now fails
-  on an open port (`flow/common/port_contact.tcl`); the short has no flow check yet, and placing the top's pins on the routing tracks is the
-  fix at the cause;
-* DRC: its rule M4.W.3 is read by the tool without the SRAM pins inside the
-  partitions (a `tool:` row; the stand-in `scripts/drc_sram_pins.sh` passes);
-* the top's mutants: 25 of 30 (bar 26), with five survivors that change no port in
-  any reachable state.
+  on an open port (`flow/common/port_contact.tcl`); the short has no flow check
+  yet, and placing the top's pins on the routing tracks is the fix at the cause;
+* slack, only because the pending row of top-10's slack misses had nothing under it
+  (the row is removed);
+* DRC, open under its `tool:` row: the rule M4.W.3 is read by the tool without the
+  SRAM pins inside the partitions (1,185 markers again; the stand-in
+  `scripts/drc_sram_pins.sh` passes);
+* open, as listed in `signoff/pending`: the top's mutants, 25 of 30 (bar 26), with
+  five survivors that change no port in any reachable state, and the record, since no
+  full run of the top passes yet.
+
+The run's summary reads `signoff: 12 passed, 5 failed`: the partition's build and
+sign-off, the top's build and its bump feed points, and the gate-level tests passed,
+and the top's sign-off, flat timing and the own-check row failed (it also counted two
+passing rows printed as `PASS,` among the failures, which `signoff.mk` now reads as
+passes).
 
 `make own-checks` on the same run: scan shift through all 33 chains, the TAP (IDCODE,
 BYPASS and SCAN_MODE after `trst_n` and after a TMS reset), March C- BIST over the
@@ -56,7 +66,8 @@ it fails.
 Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not
 marked: it needs a `make signoff` whose top has no open and no short. The hand-off
 views of run signoff-03 were built by `make handoff-views` and read back (GDS, LEF,
-netlists and the fifteen Liberty files pass); they carry the misses above.
+netlists and the fifteen Liberty files pass; the top's timing read-back fails on the
+missing `clk` parasitics); they carry the misses above.
 
 The figures below come from run signoff-03 (commit d27d90c) where the source names
 it, and otherwise from the earlier runs named: lane-13 to lane-15 and top-10, built
@@ -159,8 +170,10 @@ stand-in follow it, since they read its parasitics and report. It also writes th
 bump feed points again from the top's floorplan and compares them with
 `signoff/wfc_top_sources.toml`; a difference fails the run and is mended by
 `make bump-sources`. It ends with one table of every verdict, also in
-`build/signoff-summary.txt`, and fails unless every row is PASS. It takes hours, so
-it runs outside CI.
+`build/signoff-summary.txt`, and fails unless every row is PASS. It runs outside CI:
+run signoff-03 took 6 hours 25 minutes at `THREADS=8` (the partition's build 77
+minutes, the top's build 3 hours 44 minutes, of which detailed routing 104 and the
+ECO 75, the top's sign-off 70, the own checks after it 15).
 
 ## Building
 
