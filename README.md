@@ -159,7 +159,8 @@ top build of eight threads, and one of 250312d (the flow of run top-10) in 21.8
 minutes (1,311 s) beside a drc run of six threads and the hand-off build, and one of
 3832a68 in 24.5 minutes (1,473 s) beside the top's detailed routing at eight threads,
 one of 2ddcb19 in 16.8 minutes (1,009 s) beside a top placement of eight threads,
-and one of d27d90c in 17.7 minutes (1,059 s) beside the partition's build at eight threads.
+one of d27d90c in 17.7 minutes (1,059 s) beside the partition's build at eight threads,
+and one of e07bc4a in 18.1 minutes (1,086 s) with nothing beside it.
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`), each from the stage whose inputs changed, and stops at a
