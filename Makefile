@@ -129,12 +129,19 @@ eco-lane:
 	cp -p $(LANE_RESULTS)/6_final.gds $(LANE)/final.gds
 	$(MAKE) --no-print-directory chains-lane $(VIEWS)/wfc_lane.lef
 
-# The same ECO on the routed top, with setup and hold repair in the functional mode, then hold repair in each
-# scan mode (TOP_HOLD_MODES), each in a session of its own with that mode's constraints, and its detailed routing
-# in sessions of its own (flow/common/eco_route.tcl): where the router stops on a pin without an access point
-# (DRT-1231), the nets of that pin's cell are routed again too, and when the same cell stops it twice, every
-# signal net is routed again along its guides. Five starts at most.
+# The same ECO on the routed top, with setup and hold repair in the functional mode (the flow's constraints,
+# flow/wfc_top/flow.sdc), then hold repair in each scan mode (TOP_HOLD_MODES), each in a session of its own with
+# that mode's constraints, and its detailed routing in sessions of its own (flow/common/eco_route.tcl). Each start
+# of the detailed routing begins again from the placed ECO (5_eco_placed.odb):
+# - where the router stops on a pin without an access point (DRT-1231), the nets of that pin's cell are routed
+#   again too, and when the same cell stops it twice, every signal net is routed again along its guides;
+# - where a port touches no wire of its net after the routing (flow/common/port_contact.tcl), or two nets' shapes
+#   overlap (flow/common/wire_shorts.py, which also reads the routed database before the ECO), those nets lose
+#   their wires too (ECO_REROUTE_NETS): the router reported neither in run signoff-03.
+# Five starts at most.
 ECO_REROUTE = $(TOP_RESULTS)/5_eco_reroute.txt
+ECO_REROUTE_NETS = $(TOP_RESULTS)/5_eco_reroute_nets.txt
+WIRE_SHORTS = openroad -python -no_splash -exit $(CURDIR)/flow/common/wire_shorts.py
 # The ECO times with global-route parasitics. In run top-10 (margins of 5 ps) sign-off's extraction then read the
 # worst setup slack 3.1 ps and the worst hold slack (scan_in[24] into its chain, at FF) 9.2 ps below the ECO's last
 # estimates, so the margins cover that with room.
@@ -142,9 +149,12 @@ ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 15
 eco-top:
 	if [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/5_eco.done 2>/dev/null)" ]; then \
-		rm -f $(ECO_REROUTE) $(TOP_RESULTS)/5_2_route_before_eco.odb && \
+		rm -f $(ECO_REROUTE) $(ECO_REROUTE_NETS) $(TOP_RESULTS)/5_2_route_before_eco.odb && \
+		$(WIRE_SHORTS) $(TOP_RESULTS)/5_2_route.odb $(TOP)/route_shorts.txt > $(TOP)/route_shorts.log 2>&1; \
+		status=$$?; tail -1 $(TOP)/route_shorts.log; \
+		if [ $$status = 1 ]; then cp $(TOP)/route_shorts.txt $(ECO_REROUTE_NETS); elif [ $$status != 0 ]; then exit 1; fi; \
 		$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-			MODE_SDC=$(CURDIR)/constraints/wfc_top/func.sdc ECO_SLEW_MARGIN=20 \
+			MODE_SDC=$(CURDIR)/flow/wfc_top/flow.sdc ECO_SLEW_MARGIN=20 \
 			ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=0 \
 			ECO_DRC_REPORT=$(TOP)/orfs/reports/asap7/wfc_top/base/5_route_drc.rpt || exit 1; \
 		for mode in $(TOP_HOLD_MODES); do \
@@ -155,15 +165,29 @@ eco-top:
 		attempt=1; all=0; \
 		while :; do \
 			log=$(TOP)/eco_route_$$attempt.log; \
+			rm -f $(TOP)/eco_open_$$attempt.txt; \
 			if $(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$attempt \
-				ECO_REROUTE_FILE=$(ECO_REROUTE) ECO_REROUTE_ALL=$$all > $$log 2>&1; then break; fi; \
-			pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | head -1 | sed 's/.*Pin //'); \
-			if [ -z "$$pin" ] || [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
-			cell=$${pin%/*}; \
-			if grep -qxF "$$cell" $(ECO_REROUTE) 2>/dev/null; then \
-				if [ $$all = 1 ]; then tail -20 $$log; exit 1; fi; all=1; \
-			else echo "$$cell" >> $(ECO_REROUTE); fi; \
-			echo "eco-top: detailed routing stopped on $$pin (start $$attempt), starting again"; \
+				ECO_REROUTE_FILE=$(ECO_REROUTE) ECO_REROUTE_NETS=$(ECO_REROUTE_NETS) ECO_REROUTE_ALL=$$all \
+				ECO_OPEN_NETS=$(TOP)/eco_open_$$attempt.txt > $$log 2>&1; then \
+				$(WIRE_SHORTS) $(TOP_RESULTS)/5_2_route.odb $(TOP)/eco_shorts_$$attempt.txt > $(TOP)/eco_shorts_$$attempt.log 2>&1; \
+				status=$$?; tail -1 $(TOP)/eco_shorts_$$attempt.log; \
+				if [ $$status = 0 ]; then break; fi; \
+				if [ $$status != 1 ] || [ $$attempt -ge 5 ]; then exit 1; fi; \
+				cat $(TOP)/eco_shorts_$$attempt.txt >> $(ECO_REROUTE_NETS); \
+				echo "eco-top: shorts after the detailed routing (start $$attempt), their nets routed again"; \
+			elif [ -s $(TOP)/eco_open_$$attempt.txt ]; then \
+				if [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
+				cat $(TOP)/eco_open_$$attempt.txt >> $(ECO_REROUTE_NETS); \
+				echo "eco-top: open ports after the detailed routing (start $$attempt), their nets routed again"; \
+			else \
+				pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | head -1 | sed 's/.*Pin //'); \
+				if [ -z "$$pin" ] || [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
+				cell=$${pin%/*}; \
+				if grep -qxF "$$cell" $(ECO_REROUTE) 2>/dev/null; then \
+					if [ $$all = 1 ]; then tail -20 $$log; exit 1; fi; all=1; \
+				else echo "$$cell" >> $(ECO_REROUTE); fi; \
+				echo "eco-top: detailed routing stopped on $$pin (start $$attempt), starting again"; \
+			fi; \
 			attempt=$$((attempt + 1)); \
 		done && \
 		$(call orfs,wfc_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \

@@ -5,6 +5,8 @@
 # The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch.
 # The Makefile then starts this script again with the cells of those pins in ECO_REROUTE_FILE, whose nets lose
 # their wires as well, and at last with ECO_REROUTE_ALL = 1, which routes every signal net again along its guides.
+# The nets named in ECO_REROUTE_NETS (one a line) lose their wires too: those of ports that a start left open
+# (written to ECO_OPEN_NETS before this script fails) and those in shorts (flow/common/wire_shorts.py).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_placed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -41,6 +43,21 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
     }
     close $channel
 }
+if {[info exists ::env(ECO_REROUTE_NETS)] && [file exists $::env(ECO_REROUTE_NETS)]} {
+    set channel [open $::env(ECO_REROUTE_NETS)]
+    set names [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route: no net $name (from $::env(ECO_REROUTE_NETS))"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco_route: net $name routed again"
+    }
+}
 
 set arguments {-verbose 1}
 if {[info exists ::env(OR_SEED)]} {
@@ -58,6 +75,13 @@ if {![design_is_routed]} {
 source [file join [file dirname [file normalize [info script]]] port_contact.tcl]
 set open_ports [port_contact_check $block]
 if {[llength $open_ports] > 0} {
+    if {[info exists ::env(ECO_OPEN_NETS)]} {
+        set channel [open $::env(ECO_OPEN_NETS) w]
+        foreach port $open_ports {
+            puts $channel [[[$block findBTerm $port] getNet] getName]
+        }
+        close $channel
+    }
     error "eco_route: [llength $open_ports] ports touch no wire of their net after the detailed routing: [join [lrange $open_ports 0 19] {, }]"
 }
 puts "eco_route: all $::port_contact_checked signal ports touch their nets' wires"

@@ -21,8 +21,10 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
 	wfc_top.v)
 
 # placement is timed in the functional mode with scan_en held low, because at 941 ps the shift paths would size
-# the scan enable tree for a shift that runs at 10 ns
-export FLOW_SDC = $(PROJECT_DIR)/constraints/wfc_top/func.sdc
+# the scan enable tree for a shift that runs at 10 ns; the flow's copy of those constraints times m_axis_tready
+# 20 ps later, since flat timing refers the port budgets to a later clock arrival than the top alone (flow.sdc)
+export SIGNOFF_FUNC_SDC = $(PROJECT_DIR)/constraints/wfc_top/func.sdc
+export FLOW_SDC = $(PROJECT_DIR)/flow/wfc_top/flow.sdc
 export SDC_FILE = $(FLOW_SDC)
 export TEST_CONTROLS = scan_en u_tap/test_mode*/QN
 

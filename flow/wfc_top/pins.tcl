@@ -14,7 +14,40 @@ proc lane_ports {lane} {
     return [lmap port [get_ports [list s_axis${lane}_tvalid s_axis${lane}_tdata* s_axis${lane}_tid*]] {get_full_name $port}]
 }
 
+# The nearest track of a layer to a coordinate (um): y for a horizontal layer, x for a vertical one. A pin whose
+# centre misses the track is off the detailed router's grid (DRT-0421): in run signoff-03 the ports clk, rst_n
+# and lanes 0 and 3 were, and lane 1's centres lay 8 nm off their tracks, which the router reached by M5 jogs;
+# the ECO's routing then left clk open and ran net3902 over s_axis1_tdata[12]'s jog (runs/signoff-03.rst).
+proc track_nearest {layer_name coordinate} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set target [expr {round($coordinate * $microns)}]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set count [expr {$horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+    set best {}
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [expr {$horizontal ? [$grid getGridPatternY $i] : [$grid getGridPatternX $i]}] origin lines step
+        set index [expr {max(0, min($lines - 1, round(double($target - $origin) / $step)))}]
+        set track [expr {$origin + $index * $step}]
+        if {$best eq {} || abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    if {$best eq {}} {
+        error "pins: no $layer_name tracks"
+    }
+    return [expr {$best / $microns}]
+}
+
+# a row of pins from (x, y) on, each centre on a track of the layer; the step is a whole number of tracks
 proc place_row {names layer x y step_x step_y size} {
+    if {[[[[ord::get_db] getTech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+        set y [track_nearest $layer $y]
+    } else {
+        set x [track_nearest $layer $x]
+    }
     foreach name $names {
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
         set x [expr {$x + $step_x}]
@@ -45,3 +78,12 @@ set stream_middle [expr {0.6 * $inner_x}]
 set_io_pin_constraint -pin_names $stream -region bottom:[expr {$stream_middle - 24}]-[expr {$stream_middle + 24}]
 set_io_pin_constraint -pin_names $register_port -region left:10-60
 set_io_pin_constraint -pin_names $test -region left:70-[expr {$inner_y - 10}]
+
+# every pin placed here has its centre on a track of its layer (flow/wfc_top/pin_tracks.tcl)
+source [file join [file dirname [file normalize [info script]]] pin_tracks.tcl]
+set placed_pins [concat clk rst_n [lane_ports 0] [lane_ports 1] [lane_ports 2] [lane_ports 3]]
+set off_track [pin_tracks_check [ord::get_db_block] $placed_pins]
+if {[llength $off_track]} {
+    error "pins: [llength $off_track] pins off their layer's tracks: [join [lrange $off_track 0 9] {, }]"
+}
+puts "pins: [llength $placed_pins] pins on the notch edges, each centred on a track of its layer"
