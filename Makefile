@@ -21,8 +21,10 @@ MODES := func shift capture mbist
 # ORFS tracks the dates of files and not settings, so a level starts again from synthesis, the floorplan or the
 # clock tree when the content of that stage's settings, scripts or constraints differs from what its result
 # was built from. Each stage keeps a digest of its inputs beside its first result (RESULT.inputs); dates are
-# not used, since a new checkout gives every file a new one.
-inputs_digest = find $(1) -type f -print0 | sort -z | xargs -0 sha1sum | sha1sum | cut -c1-40
+# not used, since a new checkout gives every file a new one. Names are taken relative to the checkout, so that a
+# checkout at another path that holds the same build keeps its stages (before, the partition's clock-tree digest,
+# which names its placed database by full path, sent a second checkout back to the clock tree).
+inputs_digest = find $(1) -type f -print0 | sort -z | xargs -0 sha1sum | sed 's| $(CURDIR)/| |' | sha1sum | cut -c1-40
 stale = [ "$$($(call inputs_digest,$(2)))" != "$$(cat $(1).inputs 2>/dev/null)" ]
 stamp = $(call inputs_digest,$(2)) > $(1).inputs
 SYNTH_INPUTS = flow/common/config.mk flow/$(1)/config.mk rtl
