@@ -10,7 +10,7 @@ seekable block index, and holds the register port, the IEEE 1149.1 TAP and the
 memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 4.25 GS/s, with eleven SRAMs.
 
-![wfc_top, final layout of run signoff-03 (commit d27d90c), drawn by make images](doc/images/wfc_top_final.png)
+![wfc_top, final layout of run signoff-04 (commit 9d111a9), drawn by scripts/layout_image.tcl as make images does](doc/images/wfc_top_final.png)
 
 ## Status
 
@@ -35,9 +35,10 @@ endpoint in every mode at SS and FF. Its verdict is SIGNOFF FAIL:
   (its wire no longer reaches the pin) and ran the wire of `net3902` over the
   pin-access wires of three `s_axis1` inputs (shorts), at the inner edge of the L,
   where the ports lie off the routing grid; the router reported neither. The slack
-  figures rest on an extraction that misses the `clk` net. The ECO's routing now fails
-  on an open port (`flow/common/port_contact.tcl`); the short has no flow check
-  yet, and placing the top's pins on the routing tracks is the fix at the cause;
+  figures rest on an extraction that misses the `clk` net. The ECO's routing now routes
+  again the nets of an open port (`flow/common/port_contact.tcl`) or of a short
+  (`flow/common/wire_shorts.py`), and the top's pins lie on the routing tracks (run
+  signoff-04, below);
 * slack, only because the pending row of top-10's slack misses had nothing under it
   (the row is removed);
 * DRC, open under its `tool:` row: the rule M4.W.3 is read by the tool without the
@@ -63,8 +64,26 @@ skew across the hierarchy of 95.4 ps at SS and 71.0 ps at FF in every mode, hold
 -6.4 ps in `func` at SS into the output queue (`u_out_buffer/queue_entry0[78]`), so
 it fails.
 
+Run signoff-04 (`runs/signoff-04.rst`: `make signoff THREADS=8` of commit 9d111a9 in a
+checkout whose `build/` held run signoff-03's results, so not a clean checkout) kept the
+partition by its stage digests and signed it off again (SIGNOFF PASS, the same figures),
+and built the top again from synthesis with the fixes of that commit: the pins on the
+notch's edges centred on their routing tracks (no DRT-0421 warning, 40 before), a check
+for shorts between nets before and after the ECO's routing
+(`flow/common/wire_shorts.py`, which finds signoff-03's short), and `m_axis_tready`
+timed 20 ps later in the flow (`flow/wfc_top/flow.sdc`), the amount by which flat timing
+refers the port budgets to a later clock arrival than the top alone. Global routing had
+no overflow; the ECO repaired setup to +10.6 ps at its estimate with that budget, and
+its detailed routing stopped twice on a pin without an access point (DRT-1231) before
+its third start routed. On that routed top every port touches its net's wire and no
+two nets' shapes touch, and the router left one M2 spacing marker of `cfg_umax[4]`
+against the notch at x = 145.03 um (signoff-03 left two of the same kind). The session
+ended as the top's sign-off started, so the top has no verdict from this run, and flat
+timing did not run.
+
 Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not
-marked: it needs a `make signoff` whose top has no open and no short. The hand-off
+marked: it needs a clean-checkout `make signoff` whose top has no open, no short and
+no routing marker. The hand-off
 views of run signoff-03 were built by `make handoff-views` and read back (GDS, LEF,
 netlists and the fifteen Liberty files pass; the top's timing read-back fails on the
 missing `clk` parasitics); they carry the misses above.
@@ -160,7 +179,9 @@ minutes (1,311 s) beside a drc run of six threads and the hand-off build, and on
 3832a68 in 24.5 minutes (1,473 s) beside the top's detailed routing at eight threads,
 one of 2ddcb19 in 16.8 minutes (1,009 s) beside a top placement of eight threads,
 one of d27d90c in 17.7 minutes (1,059 s) beside the partition's build at eight threads,
-and one of e07bc4a in 18.1 minutes (1,086 s) with nothing beside it.
+one of e07bc4a in 18.1 minutes (1,086 s) with nothing beside it, and one of e68302f in
+21.1 minutes (1,266 s) beside the top's synthesis, placement, clock tree and global
+routing at eight threads (run signoff-04).
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`), each from the stage whose inputs changed, and stops at a
