@@ -379,5 +379,16 @@ with their figures. Those that concern integration are:
   partitions, a fault of the check (``wfc_top:drc``).
 * The top's mutants (``wfc_top:mutants``), which show at no port.
 
+Run signoff-04 (``make signoff`` of commit 9d111a9 on signoff-03's partition, its
+top built again with the notch-edge pins on their routing tracks) clears the open
+and the short: its top's LVS has no open and no short, every net is extracted, setup
+passes on every endpoint (+15.9 ps at SS, also in flat timing), and the skew across
+the hierarchy reads 89.4 ps at SS and 73.6 ps at FF. It leaves hold at FF 0.3 ps short
+(5.7 ps in flat timing) at ``scan_in[29]`` into its chain (``wfc_top:slack``,
+``flat_timing``), and one M2 spacing marker of ``cfg_umax[4]`` against the notch at
+145.031, 180.234 um (``wfc_top:routing``): keep the neighbour's shapes in the notch
+clear of that edge by the M2 spacing. Its sign-off was stopped before its routing,
+DRC and mutants checks ended, and no hand-off views were written from it.
+
 ``make handoff-views`` wrote the hand-off views of run signoff-03 from its final
 databases, and the GDS, LEF, netlist and Liberty read-backs passed on them.

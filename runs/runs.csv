@@ -34,4 +34,4 @@ signoff-02,wfc_top,make signoff from a clean clone of d27d90c: stopped in global
 signoff-03,wfc_lane,make signoff from a clean clone of d27d90c: final database and full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-03,wfc_top,make signoff from a clean clone of d27d90c: routed and ECO; full sign-off (SIGNOFF FAIL: the ECO left clk open and a short at the L's inner edge),+7.8 (clk net not extracted),0.0,+5.2 (shift FF),0 (global route),2 markers (router); open clk and 3 shorts (signoff routing); 1185 DRC markers (M4.W.3; tool row),4943.1
 signoff-04,wfc_lane,make signoff of 9d111a9 on run signoff-03's build: every stage kept by digest; full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
-signoff-04,wfc_top,make signoff of 9d111a9 on run signoff-03's build: rebuilt from synthesis with pins on tracks; routed and ECO (three detailed-routing starts); session ended as its sign-off started,+10.2 (ECO estimate),,+13.0 (ECO estimate),0 (global route),1 marker (router: M2 spacing of cfg_umax[4] at the notch); no short and no open port (own checks),
+signoff-04,wfc_top,make signoff of 9d111a9 on run signoff-03's build: rebuilt from synthesis with pins on tracks; routed and ECO (three detailed-routing starts); sign-off stopped before its end (LVS and parasitics clean; slack: one hold miss),+15.9,0.0,-0.3 (scan_in[29] at FF),0 (global route),1 marker (router: M2 spacing of cfg_umax[4] at the notch); no short and no open port (own checks),

@@ -120,13 +120,54 @@ On the final database (fill and GDS included) the flow's own checks read:
 global routing 33 minutes, detailed routing 89, the ECO's repair sessions 13, its three
 detailed-routing starts 42, 53 and 61 minutes, fill, report and GDS 2).
 
-What was not run
-----------------
+The top's sign-off and flat timing
+----------------------------------
 
-The session ended as the top's ``signoff run`` and the gate-level tests began, so this
-run has no verdict for the top, no flat timing, no targets and no hand-off views; the
-run was stopped there, not finished. The layout picture in the README is this run's
-final top.
+The top's ``signoff run`` (eight cores) began at 01:02 beside the gate-level tests
+and was stopped before it ended, when the session's time ran out; the checks that had
+ended by then:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, equiv, crossings, macros,
+         electrical, bench, corners, power, coverage, gatesim, ir, constrained,
+         clocks, exceptions, sdc
+   FAIL  parasitics   3 of 4 items passed, 454 s
+           fail pending/*: nothing fails under the pending row wfc_top:parasitics:*: remove the row
+   FAIL  slack        92 of 96 items passed, 469 s
+           fail hold/func/FF: -0.000318 ns (at least 0), scan_in[29] to u_regs/access_low[0]$_DFFE_PP_/SI;
+                1 of 11818 endpoints miss, by 0.000318 ns in all
+           (the same endpoint in shift and capture, -0.000348 ns, and in mbist, -0.000318 ns)
+   FAIL  lvs          7 of 8 items passed, 780 s
+           fail pending/*: nothing fails under the pending row wfc_top:lvs:*: remove the row
+
+Parasitics and LVS pass every item of their own: every net is extracted, and the
+layout has no open and no short. Their pending rows are removed. Setup passes on every
+endpoint in every mode at SS and FF, now on an extraction of every net. The one hold
+miss is an input port into its chain, where the ECO's estimate read +13.0 ps at the
+least, 13.3 ps above sign-off (top-10 read 9.2 ps on ``scan_in[24]``).
+
+``make own-flat-timing`` on the run's final netlists and signoff's parasitics of both
+levels:
+
+.. code-block:: text
+
+   mode     corner   setup_ps    hold_ps    skew_ps boundary_hold
+   func     slow        15.9       10.5       89.4         68.4
+   shift    slow       286.6        9.9       89.4         74.7
+   capture  slow       286.6        9.9       89.4         74.7
+   mbist    slow        15.9        8.7       89.4         74.7
+   func     fast       178.5       -5.7       73.6          9.4
+   shift    fast       459.9        1.0       73.6         15.2
+   capture  fast       459.9        1.0       73.6         15.2
+   mbist    fast       173.3       -0.3       73.6         15.2
+   flat_timing: FAIL hold func fast -5.7 ps, hold mbist fast -0.3 ps
+
+Setup into the output queue now passes flat (+15.9 ps against -6.4 ps in signoff-03);
+both hold misses are at ``u_regs/access_low[0]``'s SI, the endpoint of signoff's miss.
+Routing (where the marker at the notch will count), DRC, mutants, the targets, the
+gate-level tests and the hand-off views had not ended or not run when the run was
+stopped.
 
 What follows
 ------------
@@ -138,5 +179,8 @@ What follows
 * The ECO's DRT-1231 stops cost 95 minutes here. A reach that routes the stopping
   cells' neighbours again comes close to routing every net again (see above), so the
   choice lies between that and further starts.
+* The hold miss at ``scan_in[29]``: a delay cell on that port's path to its chain, by
+  a scripted ECO on the routed database or a larger hold margin on the scan inputs in
+  the ECO's shift session.
 * Then a clean-checkout ``make signoff`` of the final commit, which this run does not
   replace.

@@ -77,9 +77,18 @@ no overflow; the ECO repaired setup to +10.6 ps at its estimate with that budget
 its detailed routing stopped twice on a pin without an access point (DRT-1231) before
 its third start routed. On that routed top every port touches its net's wire and no
 two nets' shapes touch, and the router left one M2 spacing marker of `cfg_umax[4]`
-against the notch at x = 145.03 um (signoff-03 left two of the same kind). The session
-ended as the top's sign-off started, so the top has no verdict from this run, and flat
-timing did not run.
+against the notch at x = 145.03 um (signoff-03 left two of the same kind). The top's
+`signoff run` was stopped before it ended, when the session's time ran out; by then
+lock, placement, size, structure, design, grid, equivalence, crossings, macros,
+electrical, bench, corners, power, coverage, gate simulation, IR drop, constrained,
+clocks, exceptions and SDC had passed, and LVS and parasitics passed every item of
+their own (they failed only because their pending rows had nothing left under them;
+the rows are removed). Slack passes setup on every endpoint in every mode at SS and FF
+and misses hold at FF by 0.3 ps on one endpoint, `scan_in[29]` into the first flop of
+its chain (`u_regs/access_low[0]`). Flat timing on its parasitics (`make
+own-flat-timing`) reads setup +15.9 ps at SS (signoff-03: -6.4 ps), skew 89.4 ps at SS
+and 73.6 ps at FF in every mode, boundary hold +9.4 ps, and hold -5.7 ps at FF in
+`func` at that same endpoint, so it fails. Routing, DRC and mutants had not ended.
 
 Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not
 marked: it needs a clean-checkout `make signoff` whose top has no open, no short and
@@ -88,8 +97,8 @@ views of run signoff-03 were built by `make handoff-views` and read back (GDS, L
 netlists and the fifteen Liberty files pass; the top's timing read-back fails on the
 missing `clk` parasitics); they carry the misses above.
 
-The figures below come from run signoff-03 (commit d27d90c) where the source names
-it, and otherwise from the earlier runs named: lane-13 to lane-15 and top-10, built
+The figures below come from run signoff-04 (commit 9d111a9) or signoff-03 (commit
+d27d90c) where the source names it, and otherwise from the earlier runs named: lane-13 to lane-15 and top-10, built
 from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
 
 | Target | Specification | Measured | Source |
@@ -97,8 +106,8 @@ from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
 | Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps (lane-13: +95.3 ps) | runs/signoff-03, full `signoff run` and `--release` |
 | Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-03, full `signoff run` and `--release` |
-| Setup, `wfc_top`, routed | no negative slack | +7.8 ps in `func` and `mbist` at SS, but with the `clk` net's parasitics missing (its port is open); top-10: -0.4 ps | runs/signoff-03, full `signoff run` |
-| Hold, `wfc_top`, routed | no negative slack | +5.2 ps at FF in `shift` and `capture`, +6.0 ps in `func` and `mbist`, with the same missing parasitics; top-10: -4.0 ps | runs/signoff-03, full `signoff run` |
+| Setup, `wfc_top`, routed | no negative slack | +15.9 ps in `func` and `mbist` at SS (`u_merge/slot[0].block_time[6]`), every net extracted; signoff-03: +7.8 ps with the `clk` net missing | runs/signoff-04, `signoff run` stopped before its end (slack check ended) |
+| Hold, `wfc_top`, routed | no negative slack | -0.3 ps at FF in every mode, one endpoint (`scan_in[29]` into `u_regs/access_low[0]` SI) (miss); +8.6 ps at SS | runs/signoff-04, `signoff run` stopped before its end (slack check ended) |
 | Partition utilisation | 54% | 53.40% routed | runs/lane-13 |
 | Channel between partitions | at most 12 um | 10.82 um | runs/top-10, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.0% (`wfc_top`), 15.9% over the chip, final databases with filler cells | `make own-targets` (lane-13, top-10) |
@@ -107,10 +116,10 @@ from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
 | Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/lane-14, top-10 (goals) |
 | Coverage | 90% of lines and branches | passes at both levels | `.ci/run` |
 | Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-03, full `signoff run` |
-| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 95.4 ps at SS and 71.0 ps at FF in every mode, on an extraction without the `clk` net (top-10: 100.2 ps at SS) | runs/signoff-03 (`scripts/flat_timing.tcl`) |
+| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 89.4 ps at SS and 73.6 ps at FF in every mode (signoff-03: 95.4 and 71.0 ps without the `clk` net) | runs/signoff-04 (`scripts/flat_timing.tcl`) |
 | Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top (worst rail); 1.88% of both levels against 2.4% | runs/lane-14, top-10, `make own-targets` |
 | Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.09 um (top) | runs/lane-13, top-10 |
-| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: the port `clk` open and `net3902` shorted to three `s_axis1` inputs after the ECO's routing, two M2 spacing markers of `blk_data[49]` at the partition's edge, DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above) (miss) | runs/signoff-03 |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: LVS passes (no open, no short) and every net is extracted in run signoff-04, whose router left one M2 spacing marker of `cfg_umax[4]` against the notch (routing check not ended); signoff-03: the port `clk` open and `net3902` shorted; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs in signoff-03 (tool row, see above) (miss) | runs/signoff-04, signoff-03 |
 | Power | | 27.3 mW per partition on the workload (typical corner); 141.6 mW for the whole block | runs/signoff-03 (lane-14 and top-10 the same) |
 
 ![wfc_top, static drop on VSS in run top-09 (top-10 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
