@@ -165,9 +165,12 @@ levels:
 
 Setup into the output queue now passes flat (+15.9 ps against -6.4 ps in signoff-03);
 both hold misses are at ``u_regs/access_low[0]``'s SI, the endpoint of signoff's miss.
-Routing (where the marker at the notch will count), DRC, mutants, the targets, the
-gate-level tests and the hand-off views had not ended or not run when the run was
-stopped.
+The gate-level tests (``make own-dft``) on the run's final netlists had passed the
+chain descriptions, scan shift through all 33 chains and the TAP (IDCODE 0x157fc001,
+BYPASS and SCAN_MODE after ``trst_n`` and after a TMS reset) when the run was stopped;
+their BIST runs, the four-state reset run, and the top's routing (where the marker at
+the notch will count), RTL (passed at 1,248 s), DRC and mutants checks had not all
+ended, and the targets and the hand-off views did not run.
 
 What follows
 ------------
