@@ -42,7 +42,7 @@ LATER_STAGES = clean_floorplan clean_place clean_cts clean_route clean_finish
 
 .PHONY: synth-lane floorplan-lane place-lane abstract-lane timing-lane check-floorplan-lane
 .PHONY: cts-lane route-lane final-lane chains-lane eco-lane
-.PHONY: synth-top floorplan-top place-top timing-top check-floorplan-top cts-top route-top final-top eco-top bump-sources
+.PHONY: synth-top floorplan-top place-top timing-top check-floorplan-top cts-top route-top final-top eco-top eco-fix-top bump-sources
 .PHONY: ci-place clean-lane clean-top
 
 # partition
@@ -149,6 +149,39 @@ WIRE_SHORTS = openroad -python -no_splash -exit $(CURDIR)/flow/common/wire_short
 # estimates, so the margins cover that with room.
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 15
+# The detailed routing of an ECO (flow/common/eco_route.tcl), started again as described above: $(1) the placed
+# database, $(2) the name of its logs (eco or fix), $(3) and $(4) the files of cells and nets to route again,
+# $(5) the stage's name in its messages.
+eco_route_loop = \
+	attempt=1; all=0; \
+		while :; do \
+			log=$(TOP)/$(2)_route_$$attempt.log; \
+			rm -f $(TOP)/$(2)_open_$$attempt.txt; \
+			if $(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_$(2)_route_$$attempt ECO_PLACED_DB=$(1) \
+				ECO_REROUTE_FILE=$(3) ECO_REROUTE_NETS=$(4) ECO_REROUTE_ALL=$$all \
+				ECO_OPEN_NETS=$(TOP)/$(2)_open_$$attempt.txt > $$log 2>&1; then \
+				$(WIRE_SHORTS) $(TOP_RESULTS)/5_2_route.odb $(TOP)/$(2)_shorts_$$attempt.txt > $(TOP)/$(2)_shorts_$$attempt.log 2>&1; \
+				status=$$?; tail -1 $(TOP)/$(2)_shorts_$$attempt.log; \
+				if [ $$status = 0 ]; then break; fi; \
+				if [ $$status != 1 ] || [ $$attempt -ge 5 ]; then exit 1; fi; \
+				cat $(TOP)/$(2)_shorts_$$attempt.txt >> $(4); \
+				echo "$(5): shorts after the detailed routing (start $$attempt), their nets routed again"; \
+			elif [ -s $(TOP)/$(2)_open_$$attempt.txt ]; then \
+				if [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
+				cat $(TOP)/$(2)_open_$$attempt.txt >> $(4); \
+				echo "$(5): open ports after the detailed routing (start $$attempt), their nets routed again"; \
+			else \
+				pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | head -1 | sed 's/.*Pin //'); \
+				if [ -z "$$pin" ] || [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
+				cell=$${pin%/*}; \
+				if grep -qxF "$$cell" $(3) 2>/dev/null; then \
+					if [ $$all = 1 ]; then tail -20 $$log; exit 1; fi; all=1; \
+				else echo "$$cell" >> $(3); fi; \
+				echo "$(5): detailed routing stopped on $$pin (start $$attempt), starting again"; \
+			fi; \
+			attempt=$$((attempt + 1)); \
+		done
+
 eco-top:
 	if [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/5_eco.done 2>/dev/null)" ]; then \
 		rm -f $(ECO_REROUTE) $(ECO_REROUTE_NETS) $(TOP_RESULTS)/5_2_route_before_eco.odb && \
@@ -164,37 +197,53 @@ eco-top:
 				MODE_SDC=$(CURDIR)/constraints/wfc_top/$$mode.sdc ECO_INPUT_DB=5_eco_placed.odb ECO_SLEW_MARGIN=20 \
 				ECO_REPAIR_DESIGN=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=0 || exit 1; \
 		done; \
-		attempt=1; all=0; \
-		while :; do \
-			log=$(TOP)/eco_route_$$attempt.log; \
-			rm -f $(TOP)/eco_open_$$attempt.txt; \
-			if $(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$attempt \
-				ECO_REROUTE_FILE=$(ECO_REROUTE) ECO_REROUTE_NETS=$(ECO_REROUTE_NETS) ECO_REROUTE_ALL=$$all \
-				ECO_OPEN_NETS=$(TOP)/eco_open_$$attempt.txt > $$log 2>&1; then \
-				$(WIRE_SHORTS) $(TOP_RESULTS)/5_2_route.odb $(TOP)/eco_shorts_$$attempt.txt > $(TOP)/eco_shorts_$$attempt.log 2>&1; \
-				status=$$?; tail -1 $(TOP)/eco_shorts_$$attempt.log; \
-				if [ $$status = 0 ]; then break; fi; \
-				if [ $$status != 1 ] || [ $$attempt -ge 5 ]; then exit 1; fi; \
-				cat $(TOP)/eco_shorts_$$attempt.txt >> $(ECO_REROUTE_NETS); \
-				echo "eco-top: shorts after the detailed routing (start $$attempt), their nets routed again"; \
-			elif [ -s $(TOP)/eco_open_$$attempt.txt ]; then \
-				if [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
-				cat $(TOP)/eco_open_$$attempt.txt >> $(ECO_REROUTE_NETS); \
-				echo "eco-top: open ports after the detailed routing (start $$attempt), their nets routed again"; \
-			else \
-				pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | head -1 | sed 's/.*Pin //'); \
-				if [ -z "$$pin" ] || [ $$attempt -ge 5 ]; then tail -20 $$log; exit 1; fi; \
-				cell=$${pin%/*}; \
-				if grep -qxF "$$cell" $(ECO_REROUTE) 2>/dev/null; then \
-					if [ $$all = 1 ]; then tail -20 $$log; exit 1; fi; all=1; \
-				else echo "$$cell" >> $(ECO_REROUTE); fi; \
-				echo "eco-top: detailed routing stopped on $$pin (start $$attempt), starting again"; \
-			fi; \
-			attempt=$$((attempt + 1)); \
-		done && \
+		$(call eco_route_loop,5_eco_placed.odb,eco,$(ECO_REROUTE),$(ECO_REROUTE_NETS),eco-top) && \
 		$(call orfs,wfc_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 		sha1sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/5_eco.done; \
 	else echo "eco-top: the routed database is the ECO's already"; fi
+	cp -p $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp -p $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+
+# The hold and notch ECO on the ECO's routed top (flow/common/eco_fix.tcl), planned and checked on the top's own
+# extraction, which equals sign-off's (flow/common/eco_fix_plan.py): delay buffers before each endpoint whose hold
+# slack at FF lies under FIX_PORT_TARGET (paths from an input port, which flat timing reads 5.4 ps worse than the
+# top alone) or FIX_TARGET (the rest) in any mode, and keep-out strips on the last track along the notch's inner
+# edges (flow/common/notch_strips.py), whose nets are routed again with the markers' nets of the ECO's routing.
+# Its detailed routing starts again as the ECO's does; where it fails, the ECO's routed database is put back. The
+# new extraction is timed in every mode at SS and FF (a negative slack is reported, for sign-off to judge), and its
+# result's digest (5_fix.done, also written to 5_eco.done) keeps eco-top and
+# this stage from running again on it.
+FIX := $(TOP)/fix
+FIX_REROUTE = $(TOP_RESULTS)/5_fix_reroute.txt
+FIX_REROUTE_NETS = $(TOP_RESULTS)/5_fix_reroute_nets.txt
+FIX_BUFFER := BUFx2_ASAP7_75t_R
+eco-fix-top:
+	if [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" = "$$(cat $(TOP_RESULTS)/5_fix.done 2>/dev/null)" ]; then \
+		echo "eco-fix-top: the routed database is this stage's already"; \
+	elif [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/5_eco.done 2>/dev/null)" ]; then \
+		echo "eco-fix-top: the routed database is not the ECO's result (make eco-top first)"; exit 1; \
+	else \
+		rm -rf $(FIX) $(FIX_REROUTE) $(FIX_REROUTE_NETS) && mkdir -p $(FIX) && \
+		cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_before_fix.odb && \
+		THREADS=$(THREADS) python3 flow/common/eco_fix_plan.py plan $(TOP_RESULTS)/5_2_route.odb $(FIX)/plan $(VIEWS) \
+			$(FIX)/delays.txt || exit 1; \
+		openroad -python -no_splash -exit flow/common/notch_strips.py $(TOP_RESULTS)/5_2_route.odb $(FIX)/strips.txt || exit 1; \
+		$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=5_fix \
+			FIX_LIST=$(FIX)/delays.txt FIX_STRIPS=$(FIX)/strips.txt FIX_BUFFER=$(FIX_BUFFER) \
+			ECO_DRC_REPORT=$(TOP)/orfs/reports/asap7/wfc_top/base/5_eco_drc.rpt || exit 1; \
+		if ! ( $(call eco_route_loop,5_fix_placed.odb,fix,$(FIX_REROUTE),$(FIX_REROUTE_NETS),eco-fix-top) ); then \
+			cp -p $(TOP_RESULTS)/5_2_route_before_fix.odb $(TOP_RESULTS)/5_2_route.odb; \
+			echo "eco-fix-top: the detailed routing failed; the ECO's routed database is restored"; exit 1; \
+		fi; \
+		THREADS=$(THREADS) python3 flow/common/eco_fix_plan.py verify $(TOP_RESULTS)/5_2_route.odb $(FIX)/verify $(VIEWS) \
+			> $(FIX)/verify.log 2>&1; \
+		status=$$?; cat $(FIX)/verify.log; \
+		if [ $$status = 1 ]; then echo "eco-fix-top: negative slack remains on the top's own extraction, for sign-off to judge"; \
+		elif [ $$status != 0 ]; then cp -p $(TOP_RESULTS)/5_2_route_before_fix.odb $(TOP_RESULTS)/5_2_route.odb; exit 1; fi; \
+		$(call orfs,wfc_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+		sha1sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/5_fix.done && \
+		cp $(TOP_RESULTS)/5_fix.done $(TOP_RESULTS)/5_eco.done; \
+	fi
 	cp -p $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp -p $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 

@@ -8,7 +8,7 @@
 # The nets named in ECO_REROUTE_NETS (one a line) lose their wires too: those of ports that a start left open
 # (written to ECO_OPEN_NETS before this script fails) and those in shorts (flow/common/wire_shorts.py).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_placed.odb 5_1_grt.sdc
+load_design [expr {[info exists ::env(ECO_PLACED_DB)] ? $::env(ECO_PLACED_DB) : "5_eco_placed.odb"}] 5_1_grt.sdc
 set block [ord::get_db_block]
 
 proc destroy_wires {inst} {
