@@ -213,8 +213,11 @@ ECO 75, the top's sign-off 70, the own checks after it 15).
 description and views), `make eco-lane` (a slew ECO on the routed partition, then
 fill, report and GDS again), `make final-top` (the top, with the partition's views,
 to its final database and GDS), `make eco-top` (slew, setup and hold repair on the
-routed top, one session a mode, and its routing in sessions of its own) and `make bump-sources`
-(the bump feed points that the top's signoff configuration includes). Each stage
+routed top, one session a mode, and its routing in sessions of its own), `make eco-fix-top`
+(delay buffers before the endpoints whose hold the top's own extraction reads under 12 ps
+from a port or 5 ps elsewhere, keep-out strips on the last track along the notch's edges, and
+the routing of what changed) and `make bump-sources` (the bump feed points that the top's
+signoff configuration includes). Each stage
 saves its database and starts again from the stage whose inputs changed in content
 (a digest of each stage's inputs is kept beside its first result), and a stage that
 starts again cleans every later one. `THREADS` sets the thread count (default 4).
