@@ -664,3 +664,27 @@ past, and then with DRT-0206 (checkConnectivity) on ``s_axis1_tdata[11]`` at the
 edge of ``u_lane1``, in the strip that the partition's abstract left unobstructed
 (see the views above), after holding 2 markers from its sixth pass. The ECO's routing
 now stops after ``DETAILED_ROUTE_END_ITERATION`` passes as the flow's does.
+
+``make eco-fix-top`` follows the ECO on its routed database. The ECO times with
+global-route parasitics, and in run signoff-04 sign-off's extraction read the hold of
+``scan_in[29]`` into its chain at -0.3 ps at FF, 13.3 ps below the ECO's last estimate.
+The stage times the way sign-off does (``flow/common/eco_fix_timing.tcl``: OpenRCX with
+the kit's rules, one corner and one mode a session), which read the same -0.32 ps on
+signoff-04's routed top, and ``flow/common/eco_fix_plan.py`` lists every endpoint whose
+hold at FF lies below 12 ps on a path from an input port (flat timing reads those 5.4 ps
+worse than the top alone, since its port reference counts the partitions' registers) or
+below 5 ps elsewhere, in any mode, with one ``BUFx2_ASAP7_75t_R`` for each 8 ps short,
+where setup at SS leaves room. ``flow/common/eco_fix.tcl`` places those buffers at the
+endpoints' pins, with every other cell locked. The same stage puts keep-out strips on
+the last track along the notch's inner edges (M3 along the vertical edge, x 145.008 to
+145.044 um; M2 along the horizontal edge, y 164.106 to 164.160 um;
+``flow/common/notch_strips.py``): runs top-10, signoff-03 and signoff-04 ended with M2
+spacing markers against the notch from vias on the last M3 track, whose M2 enclosure
+reaches within 13 nm of the notch. The nets with wires in the strips and the nets of the
+ECO's last markers lose their wires, and the ECO's routing loop routes what changed. The
+stage then times the new extraction in every mode at SS and FF and reports any negative
+slack for sign-off to judge. On run signoff-04's routed top (run signoff-05) it added 5
+buffers before four scan-input endpoints, routed 11 nets again (``cfg_umax[4]`` and
+``net145`` from the strips), and the router ended with no marker after five passes in
+38 minutes; hold at FF then read +9.2 ps at the least in every mode (-0.32 ps before),
+setup at SS +15.9 ps.

@@ -57,16 +57,25 @@ if {$level ne "wfc_top"} {
 # The die is a rectangle whose top-right quarter (the notch) is obstructed on every routing and cut layer.
 # The LEF describes the L: its obstructions cover the die less the notch, so the notch stays free for the
 # chip. The kit's technology LEF has no OVERLAP layer to carry the L itself.
+# The top's other routing obstructions, the keep-out strips along the notch's edges (make eco-fix-top,
+# flow/common/notch_strips.py), lie inside the L, which the LEF obstructs whole, so only the obstructions that
+# reach the die's top-right corner make the notch.
 set die [$block getDieArea]
 set notch {}
+set others 0
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set layer [$box getTechLayer]
     if {$layer eq "NULL"} {
         continue
     }
+    if {[$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
+        incr others
+        continue
+    }
     dict set notch [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+puts "handoff: notch obstructions on [dict size $notch] layers, $others other obstructions inside the L"
 set notch_boxes [lsort -unique [dict values $notch]]
 if {[llength $notch_boxes] != 1} {
     error "handoff: the notch obstructions differ between layers: $notch_boxes"

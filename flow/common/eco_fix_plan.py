@@ -5,7 +5,7 @@ signoff-04 sign-off's extraction then read scan_in[29] into its chain at -0.3 ps
 estimate, while this extraction (flow/common/eco_fix_timing.tcl: OpenRCX with the kit's rules, one corner and
 one mode a session) read the same -0.32 ps as sign-off on that database. Flat timing (scripts/flat_timing.tcl),
 which counts the partitions' registers into the port budgets' reference arrival, read the paths from the scan
-inputs 5.4 ps worse again (-5.7 ps at scan_in[29], -1.1 ps at scan_in[24]), and the top's internal paths alike.
+inputs 5.4 ps worse again (-5.7 ps at scan_in[29], -1.1 ps at scan_in[24], +1.9 ps at scan_in[28]: 5.4 ps each).
 
   plan    extract the database, time hold at FF in every mode, and list each endpoint whose hold slack lies
           below its target (PORT_TARGET for a path from an input port, TARGET for the rest) in any mode, with
