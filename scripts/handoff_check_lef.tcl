@@ -120,9 +120,20 @@ if {$level eq "wfc_lane"} {
         }
     }
 } else {
+    # the notch is the obstruction that reaches the die's top-right corner, the same on every layer; the
+    # keep-out strips along its edges (make eco-fix-top) lie inside the L
     set notch {}
+    set corners {}
     foreach obstruction [$block getObstructions] {
-        set notch [$obstruction getBBox]
+        set box [$obstruction getBBox]
+        if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set notch $box
+            lappend corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![llength $corners] || [llength [lsort -unique $corners]] != 1} {
+        puts "handoff_check_lef: FAIL $level: no single notch in the database: [lsort -unique $corners]"
+        exit 1
     }
     set notch_area [expr {double([$notch getDX]) * [$notch getDY]}]
     set outline_area [expr {double([$die dx]) * [$die dy] - $notch_area}]
