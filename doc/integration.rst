@@ -357,38 +357,37 @@ Known misses
 ------------
 
 The block is not signed off. The partition passes sign-off, also with the release
-bars (run signoff-03, a clean-checkout ``make signoff`` of commit d27d90c). The top's
-full ``signoff run`` in the same run fails; its misses stand in ``signoff/pending``
-with their figures. Those that concern integration are:
+bars (run signoff-03, a clean-checkout ``make signoff`` of commit d27d90c, and again
+in runs signoff-04 and signoff-05 on the same database). The top's latest full
+``signoff run`` (run signoff-05: ``make eco-fix-top`` on run signoff-04's routed top,
+then ``make signoff`` in a checkout that held that build) passes every check but
+three, which stand in ``signoff/pending`` with their figures:
 
-* After the top's ECO, the port ``clk`` is open at the L's inner edge (its wire no
-  longer reaches the pin at 144.948, 165.160 um), and the wire of ``net3902``
-  (``cfg_umax[3]`` to the four partitions) is shorted on M3 at x = 144.693 um to
-  the input wires of ``s_axis1_tdata[12]``, ``s_axis1_tdata[15]`` and
-  ``s_axis1_tvalid`` (``wfc_top:routing``, ``wfc_top:lvs``). The GDS, netlists and
-  SPEF of that run carry both faults, and the SPEF lacks the ``clk`` net.
-* Slack passes on every endpoint in every mode at SS and FF (+7.8 ps setup, +5.2 ps
-  hold), but on an extraction without the ``clk`` net (``wfc_top:parasitics``).
-* Flat timing of both levels reads setup -6.4 ps in ``func`` at SS into the output
-  queue (``u_out_buffer/queue_entry0[78]``), skew across the hierarchy 95.4 ps at SS
-  and 71.0 ps at FF, and hold +5.6 ps, on the same extraction (``flat_timing``).
-* The partition's timing views read hold across its boundary 12 to 14 ps better than
-  flat timing does (``handoff_liberty``): time the chip's paths into the partitions
-  flat, or keep that margin.
-* The DRC run of the top, whose deck draws no pins for the SRAMs inside the
-  partitions, a fault of the check (``wfc_top:drc``).
-* The top's mutants (``wfc_top:mutants``), which show at no port.
+* the top's mutants (``wfc_top:mutants``), 25 of 30 against a bar of 26, whose five
+  survivors show at no port;
+* the DRC run of the top, whose deck draws no pins for the SRAMs inside the
+  partitions, a fault of the check (``wfc_top:drc``); the deck with the SRAM pins drawn
+  (``scripts/drc_sram_pins.sh``) finds no marker of that rule on the same GDS;
+* the record of the top's figures, which that run did not make (see the run record).
 
-Run signoff-04 (``make signoff`` of commit 9d111a9 on signoff-03's partition, its
-top built again with the notch-edge pins on their routing tracks) clears the open
-and the short: its top's LVS has no open and no short, every net is extracted, setup
-passes on every endpoint (+15.9 ps at SS, also in flat timing), and the skew across
-the hierarchy reads 89.4 ps at SS and 73.6 ps at FF. It leaves hold at FF 0.3 ps short
-(5.7 ps in flat timing) at ``scan_in[29]`` into its chain (``wfc_top:slack``,
-``flat_timing``), and one M2 spacing marker of ``cfg_umax[4]`` against the notch at
-145.031, 180.234 um (``wfc_top:routing``): keep the neighbour's shapes in the notch
-clear of that edge by the M2 spacing. Its sign-off was stopped before its routing,
-DRC and mutants checks ended, and no hand-off views were written from it.
+On that run slack passes on every endpoint in every mode at SS and FF (setup
++15.9 ps, hold +9.2 ps), routing has no marker, open or short, LVS passes and every
+net is extracted. Flat timing of both levels passes: setup +15.9 ps at SS, hold
++5.6 ps at FF, skew across the hierarchy 90.4 ps at SS and 73.5 ps at FF in every
+mode, hold across the partition boundaries +9.3 ps at FF.
 
-``make handoff-views`` wrote the hand-off views of run signoff-03 from its final
-databases, and the GDS, LEF, netlist and Liberty read-backs passed on them.
+For integration:
+
+* The notch's inner edges carry keep-out strips on the last routing track inside the
+  L (M3 from x = 145.008 to 145.044 um above y = 164.160 um, M2 from y = 164.106 to
+  164.160 um right of x = 145.044 um), so the block's own wires keep the M2 and M3
+  spacing to the notch edge; shapes of the neighbour in the notch may come up to the
+  edge. The LEF obstructs the whole L, the strips included.
+* The partition's timing views read hold across its boundary 12.3 ps better than flat
+  timing does (21.6 against 9.3 ps in ``func`` at FF on run signoff-05), within the
+  read-back's 20 ps, since the model writer gives the late path at every corner: time
+  the chip's paths into the partitions flat, or keep that margin.
+* The SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
+
+``make handoff`` on run signoff-05's final databases wrote every view and read each
+back; the results are in the run record (``runs/signoff-05.rst``).

@@ -35,3 +35,5 @@ signoff-03,wfc_lane,make signoff from a clean clone of d27d90c: final database a
 signoff-03,wfc_top,make signoff from a clean clone of d27d90c: routed and ECO; full sign-off (SIGNOFF FAIL: the ECO left clk open and a short at the L's inner edge),+7.8 (clk net not extracted),0.0,+5.2 (shift FF),0 (global route),2 markers (router); open clk and 3 shorts (signoff routing); 1185 DRC markers (M4.W.3; tool row),4943.1
 signoff-04,wfc_lane,make signoff of 9d111a9 on run signoff-03's build: every stage kept by digest; full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-04,wfc_top,make signoff of 9d111a9 on run signoff-03's build: rebuilt from synthesis with pins on tracks; routed and ECO (three detailed-routing starts); sign-off stopped before its end (LVS and parasitics clean; slack: one hold miss),+15.9,0.0,-0.3 (scan_in[29] at FF),0 (global route),1 marker (router: M2 spacing of cfg_umax[4] at the notch); no short and no open port (own checks),
+signoff-05,wfc_lane,make signoff of 12b2e72 on run signoff-04's build: every stage kept by digest; full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-05,wfc_top,make eco-fix-top of 2feb4ea on run signoff-04's routed top then make signoff of 12b2e72: full sign-off (SIGNOFF FAIL on the slack and routing pending rows with nothing under them; mutants and drc open; no record),+15.9,0.0,+9.2 (FF every mode),0 (global route),0 markers (router); no open or short (signoff routing); 1185 DRC markers (M4.W.3; tool row),4932.6

@@ -83,3 +83,59 @@ The same check fails on signoff-04's routed top, the database before this stage:
    eco_fix_plan: FAIL hold func FF -0.32 ps, hold mbist FF -0.39 ps (.../signoff-04/.../5_2_route.odb)
 
 The stage took 55 minutes, fill, report and GDS included (02:01 to 02:56).
+
+make signoff
+------------
+
+``make signoff THREADS=8`` of commit 12b2e72 ran from 02:56:57 to 04:03:35 (67
+minutes) on that build. ``final-lane``, ``eco-lane``, ``final-top``, ``eco-top`` and
+``eco-fix-top`` kept every stage by its digest and passed, and the bump sources equal
+the top's floorplan. The partition's ``signoff run`` gave SIGNOFF PASS (29 checks).
+
+The top's ``signoff run`` (47 minutes) passed every check but five:
+
+.. code-block:: text
+
+   FAIL  slack     every item passed; the pending row wfc_top:slack:* had nothing under it
+   FAIL  routing   every item passed; the pending row wfc_top:routing:* had nothing under it
+   OPEN  mutants   25 of 30 (bar 26), control 18 of 20
+   OPEN  drc       1,185 markers of M4.W.3 (198 of 990 windows; tool row)
+   OPEN  record    no row for wfc_top in runs/signoff.csv
+   figures: setup_slack_ns=0.015942 hold_slack_ns=0.009205 cell_area 4932.6 power_mw=141.51
+            ir VSS 1.63% VDD 1.05% wire_length_um=2.5298e5
+   SIGNOFF FAIL wfc_top: 25 passed; failed: routing, slack; open: mutants, drc, record
+
+The two pending rows were then removed (commit db56fbc). The own checks passed: the
+chain descriptions, scan shift through the six partition chains and the 33 chains of the
+top, the gate-level BIST (12 runs) and TAP, the four-state reset run, flat timing of
+both levels (setup +15.9 ps at SS; hold +5.6 ps at FF in ``func``, +8.4 ps in ``shift``,
++9.2 ps in ``mbist``; skew across the hierarchy 90.4 ps at SS and 73.5 ps at FF; hold
+across the partition boundaries +9.3 ps at FF), the targets and the DRC stand-in with
+the SRAM pins drawn. The summary read ``signoff: 17 passed, 1 failed``, the one being
+the top's ``signoff run``.
+
+The CI of commit 12b2e72 (``.ci/run`` on a clean clone, empty HOME) passed in 19.4
+minutes (1,165 s), beside the sign-off.
+
+Hand-off views
+--------------
+
+``make handoff-views THREADS=4`` wrote the views from this run's final databases. The
+first ``make handoff`` read every view back and passed the GDS, the partition's LEF and
+netlist, the top's netlist, the Liberty files (15 libraries) and the timing read-back
+(the partition's four sessions and the top's six); the views read hold across the
+partition boundaries 21.6 ps at FF in ``func`` where flat timing reads 9.3 ps (12.3 ps
+optimistic, within the read-back's 20 ps). The top's LEF check failed: it took the last
+obstruction of the database for the notch, which after ``eco-fix-top`` is one of the
+keep-out strips. Commit b2b2eee takes the one obstruction box that reaches the die's
+top-right corner; that check passed on this run's LEF and failed on a copy with an M1
+obstruction over the notch. A second ``make handoff`` with the fixed check was running
+when the session ended, and its result was lost with the machine.
+
+Record
+------
+
+``signoff run signoff/wfc_top.toml --record`` on this run's database was started at
+commit 5cc382d and had passed its SDC check at 1,069 s when the session ended; no row
+was written, and the build was lost with the machine. The pending row
+``wfc_top:record`` stands again, until a full run records the top.

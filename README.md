@@ -16,98 +16,81 @@ memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 
 The specification, the reference model, the RTL of both levels, the self-checking
 testbench, the constraints of every mode and the flow of both levels are done, and
-both levels have a GDS. The block is not signed off yet.
+both levels have a GDS. The block is not signed off: the top's mutants and its DRC
+run stand open (below), and no clean-checkout `make signoff` of the current flow has
+been run. Release 1.0 is not marked.
 
 The partition `wfc_lane` is signed off: `signoff run signoff/wfc_lane.toml` gives
 SIGNOFF PASS with the locked limits, and `signoff run --release` gives SIGNOFF PASS
 too, both on the database that a clean-checkout `make signoff` of commit d27d90c
-built from synthesis (run signoff-03, `runs/signoff-03.rst`), and before that on
-runs lane-13 to lane-15 (figures in `runs/signoff.csv`).
+built from synthesis (run signoff-03, `runs/signoff-03.rst`); runs signoff-04 and
+signoff-05 kept that database by its stage digests and gave SIGNOFF PASS again (29
+checks passed).
 
-The top `wfc_top` is not signed off. Run signoff-03 (`make signoff THREADS=8` from a
-clean clone of d27d90c, 6 hours 25 minutes) built it from synthesis through its ECO, and
-its `signoff run` passes lock, placement, size, design, structure, grid, equivalence,
-crossings, electrical, corners, macros, power, bench, coverage, gate simulation, IR
-drop, exceptions, constrained, clocks, SDC, RTL, levels and goals, and slack on every
-endpoint in every mode at SS and FF. Its verdict is SIGNOFF FAIL:
+The top `wfc_top` is not signed off. Its latest figures come from run signoff-05
+(`runs/signoff-05.rst`): `make eco-fix-top` (commit 2feb4ea) on run signoff-04's
+routed top, then `make signoff THREADS=8` of commit 12b2e72 in a checkout whose
+`build/` held signoff-04's build, so not a clean checkout (the partition and the top
+up to its ECO are signoff-04's, which built the top from synthesis). The stage added
+five delay buffers before four scan-input endpoints, which the ECO's global-route
+estimate had read 13.3 ps better than sign-off's extraction, and kept routing off the
+last track along the notch's edges, where the router had left an M2 spacing marker in
+runs top-10, signoff-03 and signoff-04. In that run:
 
-* routing, LVS and parasitics: the ECO's detailed routing left the port `clk` open
-  (its wire no longer reaches the pin) and ran the wire of `net3902` over the
-  pin-access wires of three `s_axis1` inputs (shorts), at the inner edge of the L,
-  where the ports lie off the routing grid; the router reported neither. The slack
-  figures rest on an extraction that misses the `clk` net. The ECO's routing now routes
-  again the nets of an open port (`flow/common/port_contact.tcl`) or of a short
-  (`flow/common/wire_shorts.py`), and the top's pins lie on the routing tracks (run
-  signoff-04, below);
-* slack, only because the pending row of top-10's slack misses had nothing under it
-  (the row is removed);
-* DRC, open under its `tool:` row: the rule M4.W.3 is read by the tool without the
-  SRAM pins inside the partitions (1,185 markers again; the stand-in
-  `scripts/drc_sram_pins.sh` passes);
-* open, as listed in `signoff/pending`: the top's mutants, 25 of 30 (bar 26), with
-  five survivors that change no port in any reachable state, and the record, since no
-  full run of the top passes yet.
+* the top's `signoff run` passes lock, placement, size, design, structure, grid,
+  equivalence, bench, crossings, parasitics, electrical, corners, macros, gate
+  simulation, coverage, power, LVS, IR drop, constrained, clocks, exceptions, SDC, RTL,
+  levels and goals; slack (setup +15.9 ps at SS, hold +9.2 ps at FF, every endpoint in
+  every mode) and routing (no marker, no open, no short) pass every item of their own
+  and failed only because their pending rows had nothing left under them (the rows are
+  removed); mutants, DRC and record stand open under their pending rows, so its verdict
+  reads SIGNOFF FAIL with 25 checks passed;
+* the own checks pass: scan shift through all 33 chains, the TAP, March C- BIST clean
+  and with a fault in each of the eleven SRAMs, the four-state reset run, flat timing
+  of both levels in every mode at SS and FF (setup +15.9 ps, hold +5.6 ps, skew across
+  the hierarchy 90.4 ps at SS and 73.5 ps at FF, hold across the partition boundaries
+  +9.3 ps), the targets that `signoff` does not measure, and the DRC stand-in with the
+  SRAM pins drawn;
+* `make signoff` summed up `signoff: 17 passed, 1 failed`, the one being the top's
+  `signoff run`, in 67 minutes (the stages kept, the top's sign-off 47 minutes).
 
-The run's summary reads `signoff: 12 passed, 5 failed`: the partition's build and
-sign-off, the top's build and its bump feed points, and the gate-level tests passed,
-and the top's sign-off, flat timing and the own-check row failed (it also counted two
-passing rows printed as `PASS,` among the failures, which `signoff.mk` now reads as
-passes).
+The top's figures are not yet in `runs/signoff.csv`: the `signoff run --record` of
+run signoff-05's database ended with the session that ran it, before it wrote a row,
+and that build was lost. `make handoff` on the same databases wrote every view and
+passed every read-back but the top's LEF check, whose notch search took a keep-out
+strip for the notch; the check is fixed (commit b2b2eee), and its second pass was
+lost the same way.
 
-`make own-checks` on the same run: scan shift through all 33 chains, the TAP (IDCODE,
-BYPASS and SCAN_MODE after `trst_n` and after a TMS reset), March C- BIST over the
-eleven SRAMs clean and with a fault in each, the four-state reset run, the targets
-and the DRC stand-in pass on the final netlists and GDS. Flat timing of both levels
-(`scripts/flat_timing.tcl`, signoff's parasitics, which miss the `clk` net) reads a
-skew across the hierarchy of 95.4 ps at SS and 71.0 ps at FF in every mode, hold of
-+5.6 ps at the least and +6.9 ps across the partition boundaries at FF, and setup of
--6.4 ps in `func` at SS into the output queue (`u_out_buffer/queue_entry0[78]`), so
-it fails.
+What stays open, each in `signoff/pending` with its figures:
 
-Run signoff-04 (`runs/signoff-04.rst`: `make signoff THREADS=8` of commit 9d111a9 in a
-checkout whose `build/` held run signoff-03's results, so not a clean checkout) kept the
-partition by its stage digests and signed it off again (SIGNOFF PASS, the same figures),
-and built the top again from synthesis with the fixes of that commit: the pins on the
-notch's edges centred on their routing tracks (no DRT-0421 warning, 40 before), a check
-for shorts between nets before and after the ECO's routing
-(`flow/common/wire_shorts.py`, which finds signoff-03's short), and `m_axis_tready`
-timed 20 ps later in the flow (`flow/wfc_top/flow.sdc`), the amount by which flat timing
-refers the port budgets to a later clock arrival than the top alone. Global routing had
-no overflow; the ECO repaired setup to +10.6 ps at its estimate with that budget, and
-its detailed routing stopped twice on a pin without an access point (DRT-1231) before
-its third start routed. On that routed top every port touches its net's wire and no
-two nets' shapes touch, and the router left one M2 spacing marker of `cfg_umax[4]`
-against the notch at x = 145.03 um (signoff-03 left two of the same kind). The top's
-`signoff run` was stopped before it ended, when the session's time ran out; by then
-lock, placement, size, structure, design, grid, equivalence, crossings, macros,
-electrical, bench, corners, power, coverage, gate simulation, IR drop, constrained,
-clocks, exceptions and SDC had passed, and LVS and parasitics passed every item of
-their own (they failed only because their pending rows had nothing left under them;
-the rows are removed). Slack passes setup on every endpoint in every mode at SS and FF
-and misses hold at FF by 0.3 ps on one endpoint, `scan_in[29]` into the first flop of
-its chain (`u_regs/access_low[0]`). Flat timing on its parasitics (`make
-own-flat-timing`) reads setup +15.9 ps at SS (signoff-03: -6.4 ps), skew 89.4 ps at SS
-and 73.6 ps at FF in every mode, boundary hold +9.4 ps, and hold -5.7 ps at FF in
-`func` at that same endpoint, so it fails. Routing, DRC and mutants had not ended.
+* the top's mutants: 25 of 30 caught against a bar of 26, the same five survivors in
+  every run since signoff-03, none of which changes a port in a reachable state; three
+  attempts (more port tests, longer proofs, a bench that reads inside the design, which
+  signoff refuses) did not close it;
+* the top's DRC, a `tool:` row: the deck draws the kit SRAMs inside the partitions
+  without their pins, and reads the partition's via stacks onto their supply bars as
+  1,185 markers of M4.W.3, again in run signoff-05 with signoff 1.6d; the stand-in
+  `scripts/drc_sram_pins.sh` finds none with the pins drawn;
+* the top's record (`wfc_top:record`), until a full run records it;
+* the hand-off read-back (`handoff_liberty`), until `make handoff` passes on the
+  final databases with the fixed LEF check.
 
-Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not
-marked: it needs a clean-checkout `make signoff` whose top has no open, no short and
-no routing marker. The hand-off
-views of run signoff-03 were built by `make handoff-views` and read back (GDS, LEF,
-netlists and the fifteen Liberty files pass; the top's timing read-back fails on the
-missing `clk` parasitics); they carry the misses above.
+Then a clean-checkout `make signoff` of the final commit, with `signoff run
+--release` at both levels, is the release run; it takes about six and a half hours
+(run signoff-03), longer than a working session here, so it has not been made with
+the current flow.
 
-The figures below come from run signoff-04 (commit 9d111a9) or signoff-03 (commit
-d27d90c) where the source names it, and otherwise from the earlier runs named: lane-13 to lane-15 and top-10, built
-from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
+The figures below come from run signoff-05 where the source names it, and otherwise
+from the earlier runs named: signoff-03 (commit d27d90c), lane-13 to lane-15 and top-10,
+built from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
-| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps (lane-13: +95.3 ps) | runs/signoff-03, full `signoff run` and `--release` |
-| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-03, full `signoff run` and `--release` |
-| Setup, `wfc_top`, routed | no negative slack | +15.9 ps in `func` and `mbist` at SS (`u_merge/slot[0].block_time[6]`), every net extracted; signoff-03: +7.8 ps with the `clk` net missing | runs/signoff-04, `signoff run` stopped before its end (slack check ended) |
-| Hold, `wfc_top`, routed | no negative slack | -0.3 ps at FF in every mode, one endpoint (`scan_in[29]` into `u_regs/access_low[0]` SI) (miss); +8.6 ps at SS | runs/signoff-04, `signoff run` stopped before its end (slack check ended) |
+| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps (lane-13: +95.3 ps) | runs/signoff-03, full `signoff run` and `--release`; again in signoff-05 |
+| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-03, full `signoff run` and `--release`; again in signoff-05 |
+| Setup, `wfc_top`, routed | no negative slack | +15.9 ps in `func` and `mbist` at SS, every net extracted; flat timing of both levels +15.9 ps | runs/signoff-05, full `signoff run` and `scripts/flat_timing.tcl` |
+| Hold, `wfc_top`, routed | no negative slack | +9.2 ps at FF in every mode (signoff-04: -0.3 ps at `scan_in[29]`); flat timing of both levels +5.6 ps at FF, +9.3 ps across the partition boundaries | runs/signoff-05, full `signoff run` and `scripts/flat_timing.tcl` |
 | Partition utilisation | 54% | 53.40% routed | runs/lane-13 |
 | Channel between partitions | at most 12 um | 10.82 um | runs/top-10, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.0% (`wfc_top`), 15.9% over the chip, final databases with filler cells | `make own-targets` (lane-13, top-10) |
@@ -115,12 +98,12 @@ from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
 | Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/top-10 |
 | Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/lane-14, top-10 (goals) |
 | Coverage | 90% of lines and branches | passes at both levels | `.ci/run` |
-| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-03, full `signoff run` |
-| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 89.4 ps at SS and 73.6 ps at FF in every mode (signoff-03: 95.4 and 71.0 ps without the `clk` net) | runs/signoff-04 (`scripts/flat_timing.tcl`) |
-| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top (worst rail); 1.88% of both levels against 2.4% | runs/lane-14, top-10, `make own-targets` |
+| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-05, full `signoff run` (the same in signoff-03) |
+| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 90.4 ps at SS and 73.5 ps at FF in every mode | runs/signoff-05 (`scripts/flat_timing.tcl`) |
+| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top on VSS and 1.05% on VDD; 1.88% of both levels against 2.4% | runs/lane-14, signoff-05 (`ir`), `make own-targets` |
 | Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.09 um (top) | runs/lane-13, top-10 |
-| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: LVS passes (no open, no short) and every net is extracted in run signoff-04, whose router left one M2 spacing marker of `cfg_umax[4]` against the notch (routing check not ended); signoff-03: the port `clk` open and `net3902` shorted; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs in signoff-03 (tool row, see above) (miss) | runs/signoff-04, signoff-03 |
-| Power | | 27.3 mW per partition on the workload (typical corner); 141.6 mW for the whole block | runs/signoff-03 (lane-14 and top-10 the same) |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: routing passes (no marker, no open, no short) and LVS passes; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above; the stand-in passes) (open) | runs/signoff-05 |
+| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/signoff-05 (signoff-03 the same) |
 
 ![wfc_top, static drop on VSS in run top-09 (top-10 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
 
@@ -190,10 +173,11 @@ one of 2ddcb19 in 16.8 minutes (1,009 s) beside a top placement of eight threads
 one of d27d90c in 17.7 minutes (1,059 s) beside the partition's build at eight threads,
 one of e07bc4a in 18.1 minutes (1,086 s) with nothing beside it, and one of e68302f in
 21.1 minutes (1,266 s) beside the top's synthesis, placement, clock tree and global
-routing at eight threads (run signoff-04).
+routing at eight threads (run signoff-04), and one of 12b2e72 in 19.4 minutes (1,165 s)
+beside the partition's and the top's sign-off at eight cores each (run signoff-05).
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
-(`final-top`, `eco-top`), each from the stage whose inputs changed, and stops at a
+(`final-top`, `eco-top`, `eco-fix-top`), each from the stage whose inputs changed, and stops at a
 failed stage. The partition's `signoff run` (8 cores, into `build/signoff/`) runs
 beside the top's build; once both have ended, the top's `signoff run` runs beside
 the gate-level tests (`make own-dft`), and flat timing, the targets and the DRC
