@@ -125,3 +125,41 @@ stand-in:
    check_targets: PASS (SLVT 19.1% / 9.7% / 15.8% over the chip; utilisation 53.40%;
                   channels 10.82 um; chains 4.05% from the mean; IR 0.26%, 1.63%, 1.89% of both levels)
    drc_sram_pins: PASS, no marker of M4.W.3 in build/wfc_top/final.gds with the SRAM pins drawn
+
+The run's summary:
+
+.. code-block:: text
+
+   wfc_lane         PASS     SIGNOFF PASS wfc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   wfc_top          FAIL     SIGNOFF OPEN wfc_top (not signed off): 27 passed; open: mutants, drc; ... (exit 0)
+   ... every stage, the bump sources and each own check PASS ...
+   signoff: 17 passed, 1 failed
+
+It ended at 18:10, 5 hours 9 minutes after it started.
+
+Hand-off views
+--------------
+
+``make handoff-views THREADS=4`` (beside the top's sign-off, once its parasitics were
+written) and ``make handoff THREADS=4`` (after flat timing) on the run's final
+databases: every view was written and every read-back passed, the top's LEF check
+among them with the fix of commit b2b2eee:
+
+.. code-block:: text
+
+   handoff_gds: PASS
+   handoff_check_lef: PASS wfc_lane
+   handoff_check_netlist: PASS wfc_lane
+   handoff_check_lef: PASS wfc_top
+   handoff_check_netlist: PASS wfc_top
+   handoff_check_liberty: PASS 15 libraries
+   handoff_check_timing: PASS wfc_lane func SS, shift FF, capture SS, mbist FF
+   handoff_check_timing: PASS wfc_top func SS, func FF, mbist SS, mbist FF, shift SS, capture FF
+
+   func     FF       setup       hold   boundary
+   flat              178.4        5.6        9.3
+   abstract          173.5        9.2       21.6
+
+The partition's views read hold across its boundary 12.3 ps better than flat timing
+(within the read-back's 20 ps), as in run signoff-05. The pending row
+``handoff_liberty`` is removed.

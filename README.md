@@ -16,50 +16,43 @@ memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 
 The specification, the reference model, the RTL of both levels, the self-checking
 testbench, the constraints of every mode and the flow of both levels are done, and
-both levels have a GDS. The block is not signed off: the top's mutants and its DRC
-run stand open (below), and no clean-checkout `make signoff` of the current flow has
-been run. Release 1.0 is not marked.
+both levels have a GDS. **The block is not signed off**: the top's mutants and its DRC
+run stand open (below). Release 1.0 is not marked, since its `signoff run --release`
+of the top has not been run (with two rows pending it cannot pass).
 
-The partition `wfc_lane` is signed off: `signoff run signoff/wfc_lane.toml` gives
-SIGNOFF PASS with the locked limits, and `signoff run --release` gives SIGNOFF PASS
-too, both on the database that a clean-checkout `make signoff` of commit d27d90c
-built from synthesis (run signoff-03, `runs/signoff-03.rst`); runs signoff-04 and
-signoff-05 kept that database by its stage digests and gave SIGNOFF PASS again (29
-checks passed).
+The figures of this README come from run signoff-06 (`runs/signoff-06.rst`), a
+`make signoff THREADS=14` of commit b2b2eee in a clean clone with an empty `build/`,
+which built both levels from synthesis, ECO stages included, in 5 hours 9 minutes (13:01 to 18:10). The
+commits after b2b2eee change only the README, `doc/`, `runs/` and `signoff/pending`.
 
-The top `wfc_top` is not signed off. Its latest figures come from run signoff-05
-(`runs/signoff-05.rst`): `make eco-fix-top` (commit 2feb4ea) on run signoff-04's
-routed top, then `make signoff THREADS=8` of commit 12b2e72 in a checkout whose
-`build/` held signoff-04's build, so not a clean checkout (the partition and the top
-up to its ECO are signoff-04's, which built the top from synthesis). The stage added
-five delay buffers before four scan-input endpoints, which the ECO's global-route
-estimate had read 13.3 ps better than sign-off's extraction, and kept routing off the
-last track along the notch's edges, where the router had left an M2 spacing marker in
-runs top-10, signoff-03 and signoff-04. In that run:
+The partition `wfc_lane` is signed off: its `signoff run` in that run gave SIGNOFF PASS
+with the locked limits (28 checks passed, its figures recorded), and `signoff run
+--release` on the same database gave SIGNOFF PASS (29 checks), as in run signoff-03.
 
-* the top's `signoff run` passes lock, placement, size, design, structure, grid,
-  equivalence, bench, crossings, parasitics, electrical, corners, macros, gate
-  simulation, coverage, power, LVS, IR drop, constrained, clocks, exceptions, SDC, RTL,
-  levels and goals; slack (setup +15.9 ps at SS, hold +9.2 ps at FF, every endpoint in
-  every mode) and routing (no marker, no open, no short) pass every item of their own
-  and failed only because their pending rows had nothing left under them (the rows are
-  removed); mutants, DRC and record stand open under their pending rows, so its verdict
-  reads SIGNOFF FAIL with 25 checks passed;
-* the own checks pass: scan shift through all 33 chains, the TAP, March C- BIST clean
-  and with a fault in each of the eleven SRAMs, the four-state reset run, flat timing
-  of both levels in every mode at SS and FF (setup +15.9 ps, hold +5.6 ps, skew across
-  the hierarchy 90.4 ps at SS and 73.5 ps at FF, hold across the partition boundaries
-  +9.3 ps), the targets that `signoff` does not measure, and the DRC stand-in with the
-  SRAM pins drawn;
-* `make signoff` summed up `signoff: 17 passed, 1 failed`, the one being the top's
-  `signoff run`, in 67 minutes (the stages kept, the top's sign-off 47 minutes).
+The top `wfc_top` is not signed off. In run signoff-06:
 
-The top's figures are not yet in `runs/signoff.csv`: the `signoff run --record` of
-run signoff-05's database ended with the session that ran it, before it wrote a row,
-and that build was lost. `make handoff` on the same databases wrote every view and
-passed every read-back but the top's LEF check, whose notch search took a keep-out
-strip for the notch; the check is fixed (commit b2b2eee), and its second pass was
-lost the same way.
+* the top's `signoff run` gave SIGNOFF OPEN with 27 checks passed (lock, placement,
+  size, structure, design, grid, equivalence, bench, parasitics, electrical, slack,
+  corners, crossings, macros, gate simulation, coverage, power, constrained, clocks,
+  exceptions, SDC, LVS, routing, RTL, IR drop, levels and goals), its figures written to
+  `runs/signoff.csv` (record), and only mutants and DRC open under their pending rows;
+  slack passes every endpoint in every mode (setup +15.9 ps at SS, hold +9.2 ps at FF),
+  routing has no marker, open or short, and IR drop is 1.63% on VSS and 1.05% on VDD;
+* the own checks pass: the chain descriptions, scan shift through all 33 chains, the
+  TAP, March C- BIST clean and with a fault in each of the eleven SRAMs, the four-state
+  reset run, flat timing of both levels in every mode at SS and FF (setup +15.9 ps,
+  hold +5.6 ps, skew across the hierarchy 90.4 ps at SS and 73.5 ps at FF, hold across
+  the partition boundaries +9.3 ps), the targets that `signoff` does not measure, and
+  the DRC stand-in with the SRAM pins drawn;
+* `make signoff` summed up `signoff: 17 passed, 1 failed`, the one failed row being the top's `signoff run`, since
+  only SIGNOFF PASS counts.
+
+`make handoff` on the run's final databases wrote every view of both levels and passed
+every read-back: the GDS, both LEFs (the top's with its L outline and notch), both
+netlists, 15 Liberty files, and the timing of the partition's four sessions and the
+top's six against flat timing. The partition's views read hold across its boundary
+21.6 ps at FF in `func` where flat timing reads 9.3 ps (12.3 ps optimistic, within the
+read-back's 20 ps; `doc/integration.rst`).
 
 What stays open, each in `signoff/pending` with its figures:
 
@@ -69,41 +62,35 @@ What stays open, each in `signoff/pending` with its figures:
   signoff refuses) did not close it;
 * the top's DRC, a `tool:` row: the deck draws the kit SRAMs inside the partitions
   without their pins, and reads the partition's via stacks onto their supply bars as
-  1,185 markers of M4.W.3, again in run signoff-05 with signoff 1.6d; the stand-in
+  1,185 markers of M4.W.3, again in run signoff-06 with signoff 1.6d; the stand-in
   `scripts/drc_sram_pins.sh` finds none with the pins drawn;
-* the top's record (`wfc_top:record`), until a full run records it;
-* the hand-off read-back (`handoff_liberty`), until `make handoff` passes on the
-  final databases with the fixed LEF check.
+* the release: `signoff run --release` of the top, and the version mark and tag that
+  follow it.
 
-Then a clean-checkout `make signoff` of the final commit, with `signoff run
---release` at both levels, is the release run; it takes about six and a half hours
-(run signoff-03), longer than a working session here, so it has not been made with
-the current flow.
-
-The figures below come from run signoff-05 where the source names it, and otherwise
+The figures below come from run signoff-06 where the source names it, and otherwise
 from the earlier runs named: signoff-03 (commit d27d90c), lane-13 to lane-15 and top-10,
 built from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
-| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps (lane-13: +95.3 ps) | runs/signoff-03, full `signoff run` and `--release`; again in signoff-05 |
-| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-03, full `signoff run` and `--release`; again in signoff-05 |
-| Setup, `wfc_top`, routed | no negative slack | +15.9 ps in `func` and `mbist` at SS, every net extracted; flat timing of both levels +15.9 ps | runs/signoff-05, full `signoff run` and `scripts/flat_timing.tcl` |
-| Hold, `wfc_top`, routed | no negative slack | +9.2 ps at FF in every mode (signoff-04: -0.3 ps at `scan_in[29]`); flat timing of both levels +5.6 ps at FF, +9.3 ps across the partition boundaries | runs/signoff-05, full `signoff run` and `scripts/flat_timing.tcl` |
-| Partition utilisation | 54% | 53.40% routed | runs/lane-13 |
-| Channel between partitions | at most 12 um | 10.82 um | runs/top-10, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.0% (`wfc_top`), 15.9% over the chip, final databases with filler cells | `make own-targets` (lane-13, top-10) |
-| Cells, `wfc_lane` | planned 25,000, at most 1.5 times | 24,100 synthesised (`TAPS` = 6) | runs/lane-14 |
-| Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/top-10 |
-| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/lane-14, top-10 (goals) |
+| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps (lane-13: +95.3 ps) | runs/signoff-06, full `signoff run` and `--release` (signoff-03 the same) |
+| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-06, full `signoff run` and `--release` (signoff-03 the same) |
+| Setup, `wfc_top`, routed | no negative slack | +15.9 ps in `func` and `mbist` at SS, every net extracted; flat timing of both levels +15.9 ps | runs/signoff-06, full `signoff run` and `scripts/flat_timing.tcl` |
+| Hold, `wfc_top`, routed | no negative slack | +9.2 ps at FF in every mode (signoff-04: -0.3 ps at `scan_in[29]`); flat timing of both levels +5.6 ps at FF, +9.3 ps across the partition boundaries | runs/signoff-06, full `signoff run` and `scripts/flat_timing.tcl` |
+| Partition utilisation | 54% | 53.40% routed | runs/signoff-06, `make own-targets` |
+| Channel between partitions | at most 12 um | 10.82 um | runs/signoff-06, `make own-targets` |
+| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 9.7% (`wfc_top`), 15.8% over the chip, final databases with filler cells | runs/signoff-06, `make own-targets` |
+| Cells, `wfc_lane` | planned 25,000, at most 1.5 times | 24,100 synthesised (`TAPS` = 6) | runs/signoff-06, `signoff run` |
+| Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/signoff-06, `signoff run` |
+| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/signoff-06 (goals) |
 | Coverage | 90% of lines and branches | passes at both levels | `.ci/run` |
-| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-05, full `signoff run` (the same in signoff-03) |
-| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 90.4 ps at SS and 73.5 ps at FF in every mode | runs/signoff-05 (`scripts/flat_timing.tcl`) |
-| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top on VSS and 1.05% on VDD; 1.88% of both levels against 2.4% | runs/lane-14, signoff-05 (`ir`), `make own-targets` |
-| Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.09 um (top) | runs/lane-13, top-10 |
-| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: routing passes (no marker, no open, no short) and LVS passes; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above; the stand-in passes) (open) | runs/signoff-05 |
-| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/signoff-05 (signoff-03 the same) |
+| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-06, full `signoff run` (the same in signoff-03 and signoff-05) |
+| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 90.4 ps at SS and 73.5 ps at FF in every mode | runs/signoff-06 (`scripts/flat_timing.tcl`) |
+| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top on VSS and 1.05% on VDD; 1.89% of both levels against 2.4% | runs/signoff-06 (`ir`, `make own-targets`) |
+| Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.09 um (top) | runs/signoff-06 (`make own-targets`; the top's own stitches from top-10) |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: routing passes (no marker, no open, no short) and LVS passes; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above; the stand-in passes) (open) | runs/signoff-06 |
+| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/signoff-06 (signoff-03 and signoff-05 the same) |
 
 ![wfc_top, static drop on VSS in run top-09 (top-10 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
 
@@ -174,7 +161,9 @@ one of d27d90c in 17.7 minutes (1,059 s) beside the partition's build at eight t
 one of e07bc4a in 18.1 minutes (1,086 s) with nothing beside it, and one of e68302f in
 21.1 minutes (1,266 s) beside the top's synthesis, placement, clock tree and global
 routing at eight threads (run signoff-04), and one of 12b2e72 in 19.4 minutes (1,165 s)
-beside the partition's and the top's sign-off at eight cores each (run signoff-05).
+beside the partition's and the top's sign-off at eight cores each (run signoff-05), and
+one of b2b2eee in 17.9 minutes (1,076 s) beside the partition's build at fourteen
+threads (run signoff-06).
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`, `eco-fix-top`), each from the stage whose inputs changed, and stops at a
@@ -188,7 +177,11 @@ bump feed points again from the top's floorplan and compares them with
 `build/signoff-summary.txt`, and fails unless every row is PASS. It runs outside CI:
 run signoff-03 took 6 hours 25 minutes at `THREADS=8` (the partition's build 77
 minutes, the top's build 3 hours 44 minutes, of which detailed routing 104 and the
-ECO 75, the top's sign-off 70, the own checks after it 15).
+ECO 75, the top's sign-off 70, the own checks after it 15), and run signoff-06 5 hours
+9 minutes at `THREADS=14 SIGNOFF_JOBS=10` (the partition's build 51 minutes, the top's
+3 hours 16 minutes, of which the ECO and its hold and notch fix 2 hours 5, the top's
+sign-off 45 minutes, the own checks after it 13). `SIGNOFF_FLAGS=--record` makes both
+sign-off runs write their figures to `runs/signoff.csv`, to be committed.
 
 ## Building
 
