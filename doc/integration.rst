@@ -356,21 +356,19 @@ integration. The Test chapter gives the procedures.
 Known misses
 ------------
 
-The block is not signed off. The partition passes sign-off, also with the release
-bars (run signoff-03, a clean-checkout ``make signoff`` of commit d27d90c, and again
-in runs signoff-04 and signoff-05 on the same database). The top's latest full
-``signoff run`` (run signoff-05: ``make eco-fix-top`` on run signoff-04's routed top,
-then ``make signoff`` in a checkout that held that build) passes every check but
-three, which stand in ``signoff/pending`` with their figures:
+The block is not signed off. Run signoff-06, a clean-checkout ``make signoff`` of
+commit b2b2eee that built both levels from synthesis, gives these results. The
+partition passes sign-off, also with the release bars. The top's full ``signoff run``
+gives SIGNOFF OPEN: 27 checks pass and two stand open in ``signoff/pending`` with their
+figures:
 
 * the top's mutants (``wfc_top:mutants``), 25 of 30 against a bar of 26, whose five
   survivors show at no port;
 * the DRC run of the top, whose deck draws no pins for the SRAMs inside the
   partitions, a fault of the check (``wfc_top:drc``); the deck with the SRAM pins drawn
-  (``scripts/drc_sram_pins.sh``) finds no marker of that rule on the same GDS;
-* the record of the top's figures, which that run did not make (see the run record).
+  (``scripts/drc_sram_pins.sh``) finds no marker of that rule on the same GDS.
 
-On that run slack passes on every endpoint in every mode at SS and FF (setup
+In that run slack passes on every endpoint in every mode at SS and FF (setup
 +15.9 ps, hold +9.2 ps), routing has no marker, open or short, LVS passes and every
 net is extracted. Flat timing of both levels passes: setup +15.9 ps at SS, hold
 +5.6 ps at FF, skew across the hierarchy 90.4 ps at SS and 73.5 ps at FF in every
@@ -384,10 +382,12 @@ For integration:
   spacing to the notch edge; shapes of the neighbour in the notch may come up to the
   edge. The LEF obstructs the whole L, the strips included.
 * The partition's timing views read hold across its boundary 12.3 ps better than flat
-  timing does (21.6 against 9.3 ps in ``func`` at FF on run signoff-05), within the
-  read-back's 20 ps, since the model writer gives the late path at every corner: time
-  the chip's paths into the partitions flat, or keep that margin.
+  timing does (21.6 against 9.3 ps in ``func`` at FF in runs signoff-05 and
+  signoff-06), within the read-back's 20 ps. Each view is written in a session with
+  its own corner alone, from constraints without driving cells or loads; where the
+  remaining difference comes from has not been traced. Time the chip's paths into the
+  partitions flat, or keep that margin.
 * The SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
 
-``make handoff`` on run signoff-05's final databases wrote every view and read each
-back; the results are in the run record (``runs/signoff-05.rst``).
+``make handoff`` on run signoff-06's final databases wrote every view and passed every
+read-back (``runs/signoff-06.rst``).

@@ -10,7 +10,7 @@ seekable block index, and holds the register port, the IEEE 1149.1 TAP and the
 memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 4.25 GS/s, with eleven SRAMs.
 
-![wfc_top, final layout of run signoff-05 (make eco-fix-top of commit 2feb4ea on run signoff-04's top), drawn by scripts/layout_image.tcl as make images does](doc/images/wfc_top_final.png)
+![wfc_top, final layout of run signoff-06 (clean-checkout make signoff of commit b2b2eee), drawn by scripts/layout_image.tcl as make images does; the picture is byte for byte the one of run signoff-05](doc/images/wfc_top_final.png)
 
 ## Status
 
