@@ -37,3 +37,5 @@ signoff-04,wfc_lane,make signoff of 9d111a9 on run signoff-03's build: every sta
 signoff-04,wfc_top,make signoff of 9d111a9 on run signoff-03's build: rebuilt from synthesis with pins on tracks; routed and ECO (three detailed-routing starts); sign-off stopped before its end (LVS and parasitics clean; slack: one hold miss),+15.9,0.0,-0.3 (scan_in[29] at FF),0 (global route),1 marker (router: M2 spacing of cfg_umax[4] at the notch); no short and no open port (own checks),
 signoff-05,wfc_lane,make signoff of 12b2e72 on run signoff-04's build: every stage kept by digest; full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-05,wfc_top,make eco-fix-top of 2feb4ea on run signoff-04's routed top then make signoff of 12b2e72: full sign-off (SIGNOFF FAIL on the slack and routing pending rows with nothing under them; mutants and drc open; no record),+15.9,0.0,+9.2 (FF every mode),0 (global route),0 markers (router); no open or short (signoff routing); 1185 DRC markers (M4.W.3; tool row),4932.6
+signoff-06,wfc_lane,make signoff from a clean clone of b2b2eee at 14 threads: final database and full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-06,wfc_top,make signoff from a clean clone of b2b2eee at 14 threads: routed; ECO; hold and notch ECO; full sign-off (SIGNOFF OPEN: mutants and drc open; --release SIGNOFF FAIL on those two),+15.9,0.0,+9.2 (FF every mode),0 (global route),0 markers (router); no open or short (signoff routing); 1185 DRC markers (M4.W.3; tool row),4932.6

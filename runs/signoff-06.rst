@@ -163,3 +163,26 @@ among them with the fix of commit b2b2eee:
 The partition's views read hold across its boundary 12.3 ps better than flat timing
 (within the read-back's 20 ps), as in run signoff-05. The pending row
 ``handoff_liberty`` is removed.
+
+Release runs
+------------
+
+``signoff run signoff/wfc_lane.toml --release`` (four cores, beside the top's build):
+SIGNOFF PASS, 29 checks, record 16 of 16 items.
+
+``signoff run signoff/wfc_top.toml --release -j 12`` on the same database, after the
+run and with the recorded figures (2,058 s for its DRC):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1209 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+   FAIL  drc          3 of 4 items passed, 2058 s
+         fail rule/M4.W.3: 1185 ... at (153.26, 88.66) in wfc_top ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wfc_top (not signed off): 28 passed; failed: mutants, drc;
+                not applicable: frozen, antenna, rebuilt, faults
+
+The release bars allow no open row, so the two pending rows fail here; every other
+check passes, the record among them. The CI of commit 4579da0 (this run's records and
+notes on top of b2b2eee) passed in 22.9 minutes (1,372 s) beside this release run.

@@ -17,8 +17,15 @@ memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 The specification, the reference model, the RTL of both levels, the self-checking
 testbench, the constraints of every mode and the flow of both levels are done, and
 both levels have a GDS. **The block is not signed off**: the top's mutants and its DRC
-run stand open (below). Release 1.0 is not marked, since its `signoff run --release`
-of the top has not been run (with two rows pending it cannot pass).
+run stand open (below), so the top's `signoff run` gives SIGNOFF OPEN and its `signoff
+run --release` SIGNOFF FAIL.
+
+**Release 1.0** (annotated tag `v1.0`) is the design, constraints and flow of commit
+b2b2eee, built and checked by run signoff-06 below; the tagged commit adds only that
+run's records and notes (README, `doc/`, `runs/`, `signoff/pending`). It is released
+not signed off: the partition passes sign-off with the release bars, the top fails
+them on its mutants (25 of 30 against 26) and on the DRC deck's 1,185 markers at the
+partitions' SRAMs, which the deck reads without the SRAMs' pins (a `tool:` row).
 
 The figures of this README come from run signoff-06 (`runs/signoff-06.rst`), a
 `make signoff THREADS=14` of commit b2b2eee in a clean clone with an empty `build/`,
@@ -64,8 +71,6 @@ What stays open, each in `signoff/pending` with its figures:
   without their pins, and reads the partition's via stacks onto their supply bars as
   1,185 markers of M4.W.3, again in run signoff-06 with signoff 1.6d; the stand-in
   `scripts/drc_sram_pins.sh` finds none with the pins drawn;
-* the release: `signoff run --release` of the top, and the version mark and tag that
-  follow it.
 
 The figures below come from run signoff-06 where the source names it, and otherwise
 from the earlier runs named: signoff-03 (commit d27d90c), lane-13 to lane-15 and top-10,
@@ -163,7 +168,8 @@ one of e07bc4a in 18.1 minutes (1,086 s) with nothing beside it, and one of e683
 routing at eight threads (run signoff-04), and one of 12b2e72 in 19.4 minutes (1,165 s)
 beside the partition's and the top's sign-off at eight cores each (run signoff-05), and
 one of b2b2eee in 17.9 minutes (1,076 s) beside the partition's build at fourteen
-threads (run signoff-06).
+threads (run signoff-06), and one of 4579da0 in 22.9 minutes (1,372 s) beside the top's
+`signoff run --release` at twelve cores.
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`, `eco-fix-top`), each from the stage whose inputs changed, and stops at a
