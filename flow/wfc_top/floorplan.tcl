@@ -17,6 +17,28 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# The last M3 track beside the notch's vertical edge and the last M2 track under its lower edge are kept free,
+# since a via on either reaches within M2's spacing of the notch. Runs top-10, signoff-03 and signoff-04 ended
+# their routing with such markers, which the ECO then had to clear.
+foreach {name vertical} {M3 1 M2 0} {
+    set layer [$tech findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    set edge [expr {$vertical ? $middle_x : $middle_y}]
+    set last {}
+    foreach position [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+        if {$position < $edge && ($last eq "" || $position > $last)} {
+            set last $position
+        }
+    }
+    set start [expr {$last - [$layer getWidth] / 2}]
+    if {$vertical} {
+        odb::dbObstruction_create $block $layer $start $middle_y $middle_x [$die yMax]
+    } else {
+        odb::dbObstruction_create $block $layer $middle_x $start [$die xMax] $middle_y
+    }
+    puts "notch strip on $name from [expr {$start / $microns}] um to the notch"
+}
+
 # The row under the notch's lower edge goes too, since its top rail would lie half inside the notch, where
 # the grid leaves it out.
 foreach row [$block getRows] {
