@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Each finding below was fixed in the
 specification, and each has a test or run that covers it. A second reading of the
-plan added the cases C1 to C4. The column *Covered by* names the testbench run
-(``+test=NAME`` of ``tb/wfc_top_tb.sv``), the model test (``model/test_model.py``)
-or the flow run that shows the case.
+plan added the cases C1 to C4. The cases R12 to R14 came from reading the first full
+pass of the top (run top-08) against the requirements and the plan, and changed the
+plan after it. The column *Covered by* names the testbench run (``+test=NAME`` of
+``tb/wfc_top_tb.sv``), the model test (``model/test_model.py``), or the flow run or
+check that shows the case.
 
 =====  ========  ===============================================  ===============================================  ==========================================
 ID     Severity  Failing case                                     Fix                                              Covered by
@@ -54,6 +56,29 @@ C3     high      The start pulse carries no page, so after a      ``blk_start_pa
 C4     medium    Index times before the record base wrap the      Entry times are signed and relative to the       ``model/test_model.py`` (negative dtime);
                  unsigned 41-bit offset                           first entry; a record closes when one does not   ``gaps`` produces blocks that start before
                                                                   fit; the header carries the entry count          their record's first entry
+R12    high      Run top-08 was fed by bumps at 50 um for each    One array at 50 um pitch, neighbouring bumps on  ``scripts/bump_sources.tcl`` fails on two
+                 rail, with VSS 25 um from VDD along both axes,   opposite rails, 15 a rail and none over the      bumps closer than 50 um (seen with
+                 so neighbouring bumps stood 35.4 um apart,       notch, and a top grid designed for it            ``BUMP_PITCH=40``). Signoff's IR check
+                 under the 50 um bump pitch, and each rail had                                                     reads 1.63% (VSS) and 1.05% (VDD) in run
+                 about twice the bumps of a 50 um array (27 on                                                     signoff-06
+                 VDD and 33 on VSS against 15). The drop was
+                 analysed with those feed points
+R13    medium    Flat timing of run top-08 read a skew of         The script reads the skew from the clock edges   ``scripts/flat_timing.tcl``
+                 645.2 ps in ``shift`` and 515.0 ps in ``mbist``  at each register clock pin and sets a generated  (``make own-flat-timing``) fails on a skew
+                 at SS, against 100 ps in every mode. Part of it  clock's source latency from its gate's input     over 100 ps in any mode and corner. Run
+                 was a fault of the script.                       arrival and delay. Each lane clock gate and the  signoff-06 reads at most 90.4 ps at SS and
+                 ``report_clock_latency`` counted a generated     test clock multiplexer take an early branch      73.5 ps at FF in every mode
+                 clock's source latency twice (411 ps for a       from the port, and the clock groups are
+                 register clocked at 303 ps), and a generated     balanced after the tree
+                 clock behind a gate held open by case analysis
+                 started at 0. The rest came from the clock
+                 structure, which clocked the register port's
+                 flops 600 ps late in ``shift``
+R14    low       The plan gave the top 13,000 cells of its own.   Planned size corrected to 30,000 cells in the    Signoff's size check against the limits'
+                 Run top-08's synthesis gave 30,166, most of      limits, with no change of function. Signoff      ``cells``. Run signoff-06 synthesised
+                 them the timebase's 2,048-bit start-time store   bars 1.5 times the plan                          30,394
+                 and the merge, and the size check passed it
+                 against the limits' 26,000
 =====  ========  ===============================================  ===============================================  ==========================================
 
 The overflow of a 41-bit signed dtime needs a pause of about 17 minutes of core
@@ -63,8 +88,8 @@ closing rule.
 Top supply grid
 ---------------
 
-The plan's bump array changed to one array at 50 um pitch with neighbouring bumps on
-opposite rails, so the top's grid was designed again (``flow/wfc_top/pdn.tcl``,
+The plan's bump array changed (R12) to one array at 50 um pitch with neighbouring
+bumps on opposite rails, so the top's grid was designed again (``flow/wfc_top/pdn.tcl``,
 ``scripts/bump_sources.tcl``, Physical design, Bumps and Grid derivation). Before the
 first full route, the grid and the bump array were read against the specification's
 IR-drop, bump and layer limits, the plan's floorplan and budgets, and the grid

@@ -20,12 +20,17 @@ both levels have a GDS. **The block is not signed off**: the top's mutants and i
 run stand open (below), so the top's `signoff run` gives SIGNOFF OPEN and its `signoff
 run --release` SIGNOFF FAIL.
 
-**Release 1.0** (annotated tag `v1.0`) is the design, constraints and flow of commit
-b2b2eee, built and checked by run signoff-06 below; the tagged commit adds only that
-run's records and notes (README, `doc/`, `runs/`, `signoff/pending`). It is released
-not signed off: the partition passes sign-off with the release bars, the top fails
-them on its mutants (25 of 30 against 26) and on the DRC deck's 1,185 markers at the
-partitions' SRAMs, which the deck reads without the SRAMs' pins (a `tool:` row).
+A release is the design, constraints and flow of one commit, built and checked by
+one `make signoff` run, and is known by that commit and run in the table below. No
+tag marks it. **Release 1.0** is commit b2b2eee with run signoff-06, and it is
+released not signed off. The partition passes sign-off with the release bars, and the
+top fails them only on its two pending rows, its mutants (25 of 30 against a bar of
+26) and the DRC deck's 1,185 markers at the partitions' SRAMs, which the deck reads
+without the SRAMs' pins (a `tool:` row).
+
+| Version | Commit of design and flow | Run | `wfc_lane` | `wfc_top` |
+|---|---|---|---|---|
+| 1.0 | b2b2eee | signoff-06 | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN, and SIGNOFF FAIL with `--release` on its two pending rows (mutants, DRC) |
 
 The figures of this README come from run signoff-06 (`runs/signoff-06.rst`), a
 `make signoff THREADS=14` of commit b2b2eee in a clean clone with an empty `build/`,
