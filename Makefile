@@ -43,6 +43,7 @@ LATER_STAGES = clean_floorplan clean_place clean_cts clean_route clean_finish
 .PHONY: synth-lane floorplan-lane place-lane abstract-lane timing-lane check-floorplan-lane
 .PHONY: cts-lane route-lane final-lane chains-lane eco-lane
 .PHONY: synth-top floorplan-top place-top timing-top check-floorplan-top cts-top route-top final-top eco-top eco-fix-top bump-sources
+.PHONY: eco-correlation
 .PHONY: ci-place clean-lane clean-top
 
 # partition
@@ -131,10 +132,11 @@ eco-lane:
 	cp -p $(LANE_RESULTS)/6_final.gds $(LANE)/final.gds
 	$(MAKE) --no-print-directory chains-lane $(VIEWS)/wfc_lane.lef
 
-# The same ECO on the routed top, with setup and hold repair in the functional mode (the flow's constraints,
-# flow/wfc_top/flow.sdc), then hold repair in each scan mode (TOP_HOLD_MODES), each in a session of its own with
-# that mode's constraints, and its detailed routing in sessions of its own (flow/common/eco_route.tcl). Each start
-# of the detailed routing begins again from the placed ECO (5_eco_placed.odb):
+# The same ECO on the routed top: design, setup and hold repair in the functional mode (the flow's constraints,
+# flow/wfc_top/flow.sdc), timed on the routed database's own extraction (ECO_SPEF, OpenRCX with the kit's rules),
+# and its detailed routing in sessions of its own (flow/common/eco_route.tcl). The scan modes' hold is left to
+# eco-fix-top, which times every mode on the extraction of the ECO's result. Each start of the detailed routing
+# begins again from the placed ECO (5_eco_placed.odb):
 # - where the router stops on a pin without an access point (DRT-1231), the nets of that pin's cell are routed
 #   again too, and when the same cell stops it twice, every signal net is routed again along its guides;
 # - where a port touches no wire of its net after the routing (flow/common/port_contact.tcl), or two nets' shapes
@@ -144,11 +146,12 @@ eco-lane:
 ECO_REROUTE = $(TOP_RESULTS)/5_eco_reroute.txt
 ECO_REROUTE_NETS = $(TOP_RESULTS)/5_eco_reroute_nets.txt
 WIRE_SHORTS = openroad -python -no_splash -exit $(CURDIR)/flow/common/wire_shorts.py
-# The ECO times with global-route parasitics. In run top-10 (margins of 5 ps) sign-off's extraction then read the
-# worst setup slack 3.1 ps and the worst hold slack (scan_in[24] into its chain, at FF) 9.2 ps below the ECO's last
-# estimates, so the margins cover that with room.
-ECO_SETUP_MARGIN := 10
-ECO_HOLD_MARGIN := 15
+# The own extraction equals sign-off's net for net (make eco-correlation on the routed top of run top-12), so
+# the margins cover only the nets that the repair changes, which are timed on their global routes until
+# eco-fix-top extracts them (3.1 ps of setup in run top-10), and the partition views' 2 ps against flat timing.
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 2
+ECO_SPEF = $(TOP)/eco/top.spef
 # The detailed routing of an ECO (flow/common/eco_route.tcl), started again as described above: $(1) the placed
 # database, $(2) the name of its logs (eco or fix), $(3) and $(4) the files of cells and nets to route again,
 # $(5) the stage's name in its messages.
@@ -188,15 +191,14 @@ eco-top:
 		$(WIRE_SHORTS) $(TOP_RESULTS)/5_2_route.odb $(TOP)/route_shorts.txt > $(TOP)/route_shorts.log 2>&1; \
 		status=$$?; tail -1 $(TOP)/route_shorts.log; \
 		if [ $$status = 1 ]; then cp $(TOP)/route_shorts.txt $(ECO_REROUTE_NETS); elif [ $$status != 0 ]; then exit 1; fi; \
+		rm -rf $(TOP)/eco && mkdir -p $(TOP)/eco && \
+		FIX_STEP=extract FIX_DB=$(TOP_RESULTS)/5_2_route.odb FIX_SPEF=$(ECO_SPEF) \
+			openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/eco_fix_timing.tcl > $(TOP)/eco/extract.log 2>&1 \
+			|| { tail -5 $(TOP)/eco/extract.log; exit 1; }; \
 		$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-			MODE_SDC=$(CURDIR)/flow/wfc_top/flow.sdc ECO_SLEW_MARGIN=20 \
+			MODE_SDC=$(CURDIR)/flow/wfc_top/flow.sdc ECO_SLEW_MARGIN=20 ECO_SPEF=$(ECO_SPEF) ECO_SLACKS=$(TOP)/eco/slacks.txt \
 			ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=0 \
 			ECO_DRC_REPORT=$(TOP)/orfs/reports/asap7/wfc_top/base/5_route_drc.rpt || exit 1; \
-		for mode in $(TOP_HOLD_MODES); do \
-			$(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$mode \
-				MODE_SDC=$(CURDIR)/constraints/wfc_top/$$mode.sdc ECO_INPUT_DB=5_eco_placed.odb ECO_SLEW_MARGIN=20 \
-				ECO_REPAIR_DESIGN=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=0 || exit 1; \
-		done; \
 		$(call eco_route_loop,5_eco_placed.odb,eco,$(ECO_REROUTE),$(ECO_REROUTE_NETS),eco-top) && \
 		$(call orfs,wfc_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 		sha1sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/5_eco.done; \
@@ -246,6 +248,17 @@ eco-fix-top:
 	fi
 	cp -p $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp -p $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+
+# The top's own extraction against sign-off's on one database, endpoint by endpoint (doc/physical.rst): run after
+# signoff run --only parasitics --out DIR on the same database, with CORRELATION_SIGNOFF=DIR/parasitics, and
+# CORRELATION_ECO the ECO session's slacks before its repair where they belong to that database.
+CORRELATION_DB ?= $(TOP)/final.odb
+CORRELATION_OUT ?= $(TOP)/correlation
+CORRELATION_ECO ?=
+eco-correlation:
+	test -n "$(CORRELATION_SIGNOFF)"
+	THREADS=$(THREADS) python3 flow/common/eco_fix_plan.py compare $(CORRELATION_DB) $(CORRELATION_OUT) $(VIEWS) \
+		$(CORRELATION_SIGNOFF) $(CORRELATION_ECO) | tee $(CORRELATION_OUT).txt
 
 # hand-off description of the chains, traced in the final database
 chains-lane:

@@ -56,10 +56,35 @@ set places_before [locations $block]
 
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# The top times its repair on the routed database's own extraction (ECO_SPEF), which reads hold within a few
+# ps of sign-off's, where the global-route estimate read it up to 13 ps better (doc/physical.rst). Nets that the
+# repair changes are estimated from their global routes again.
+if {[info exists ::env(ECO_SPEF)]} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    puts "eco: parasitics of [file tail $::env(ECO_SPEF)] at the corners $::env(CORNERS)"
+}
 puts "eco: before the repair"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# endpoint slacks before the repair, for the comparison with sign-off's extraction
+if {[info exists ::env(ECO_SLACKS)]} {
+    set channel [open $::env(ECO_SLACKS) w]
+    foreach {delay kind} {min hold max setup} {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 60] {
+            puts $channel [join [list $kind [get_full_name [get_property $path endpoint]] \
+                [format %.2f [get_property $path slack]]] \t]
+        }
+    }
+    close $channel
+    if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+        exit
+    }
+}
 # design repair unless ECO_REPAIR_DESIGN = 0 (a scan mode's hold session)
 if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

@@ -45,7 +45,17 @@ foreach line [read_lines $::env(FIX_STRIPS)] {
         if {$layer eq "NULL"} {
             error "eco_fix: no layer $a (from $::env(FIX_STRIPS))"
         }
-        odb::dbObstruction_create $block $layer $b $c $d $e
+        # the floorplan makes the same strips on a top built since run top-12
+        set present 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $layer && [$box xMin] == $b && [$box yMin] == $c && [$box xMax] == $d && [$box yMax] == $e} {
+                set present 1
+            }
+        }
+        if {!$present} {
+            odb::dbObstruction_create $block $layer $b $c $d $e
+        }
         puts "eco_fix: keep-out on $a from [expr {$b / double($units)}] [expr {$c / double($units)}] to [expr {$d / double($units)}] [expr {$e / double($units)}] um"
         incr strips
     } elseif {$kind eq "net"} {

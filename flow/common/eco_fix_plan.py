@@ -1,11 +1,11 @@
 """Plan and check of the hold ECO on the routed top (make eco-fix-top), on the top's own extraction.
 
-The ECO before it (flow/common/eco.tcl) repairs hold with global-route parasitics and a 15 ps margin; in run
-signoff-04 sign-off's extraction then read scan_in[29] into its chain at -0.3 ps, 13.3 ps below the ECO's last
-estimate, while this extraction (flow/common/eco_fix_timing.tcl: OpenRCX with the kit's rules, one corner and
-one mode a session) read the same -0.32 ps as sign-off on that database. Flat timing (scripts/flat_timing.tcl),
-which counts the partitions' registers into the port budgets' reference arrival, read the paths from the scan
-inputs 5.4 ps worse again (-5.7 ps at scan_in[29], -1.1 ps at scan_in[24], +1.9 ps at scan_in[28]: 5.4 ps each).
+The ECO before it (flow/common/eco.tcl) repairs functional setup and hold on the same extraction, but times the nets
+that it changes on their global routes. This extraction (flow/common/eco_fix_timing.tcl: OpenRCX with the kit's
+rules, one corner and one mode a session) gave the same SPEF as sign-off's on the routed top of run top-12, net for
+net, so the targets cover only flat timing (scripts/flat_timing.tcl): its views of the partitions may differ by
+2 ps, and it reads paths from the input ports 5.4 ps worse again, since its port reference counts the partitions'
+registers (-5.7 ps at scan_in[29] against -0.32 ps on run signoff-04's top).
 
   plan    extract the database, time hold at FF in every mode, and list each endpoint whose hold slack lies
           below its target (PORT_TARGET for a path from an input port, TARGET for the rest) in any mode, with
@@ -13,8 +13,14 @@ inputs 5.4 ps worse again (-5.7 ps at scan_in[29], -1.1 ps at scan_in[24], +1.9 
           every mode leaves room for them (SETUP_PS each, and SETUP_ROOM besides). Writes OUT: "PIN COUNT" a line.
   verify  extract the database and time it in every mode at SS and FF; exits 1 on a negative slack (sign-off's
           slack check then judges it) and 2 when a session fails.
+  compare extract the database and time every mode at SS and FF with this extraction and with sign-off's
+          (SIGNOFF, a folder of SS.spef and FF.spef of the same database), and give the difference at each endpoint
+          under 60 ps of slack (setup at SS, hold at FF): worst, spread and the endpoints near the limit. With
+          ECO_SLACKS, the endpoint slacks that the ECO's functional session read before its repair, those are
+          compared with sign-off's too. Exits 2 when a session fails or nothing could be compared.
 
 Run as: python3 flow/common/eco_fix_plan.py plan|verify DATABASE DIR VIEWS [OUT]
+        python3 flow/common/eco_fix_plan.py compare DATABASE DIR VIEWS SIGNOFF [ECO_SLACKS]
 from the checkout's root, with THREADS sessions at a time (environment, default 4). A session that fails, or a
 plan that cannot be made, exits 2.
 """
@@ -24,8 +30,8 @@ import subprocess
 import sys
 
 MODES = ["func", "shift", "capture", "mbist"]
-PORT_TARGET = 12.0
-TARGET = 5.0
+PORT_TARGET = 8.0
+TARGET = 2.0
 BUFFER_PS = 8.0
 SETUP_PS = 30.0
 SETUP_ROOM = 20.0
@@ -153,7 +159,87 @@ def verify(database, folder, views, width):
     return 0
 
 
+def slack_lists(database, spefs, views, folder, tag, width):
+    """endpoint slacks by (mode, corner, kind) from one extraction: spefs maps slow and fast to a SPEF"""
+    jobs = []
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            out = os.path.join(folder, f"{tag}_{mode}_{corner}.txt")
+            env = {"FIX_STEP": "slacks", "FIX_DB": database, "FIX_SPEF": spefs[corner], "FIX_MODE": mode,
+                   "FIX_CORNER": corner, "FIX_TARGET": "60", "FIX_OUT": out, "FIX_VIEWS": views}
+            jobs.append((env, os.path.join(folder, f"{tag}_{mode}_{corner}.log"), out))
+    results = run_all(jobs, width)
+    slacks = {}
+    for out, lines in results.items():
+        mode, corner = os.path.basename(out)[len(tag) + 1:-4].rsplit("_", 1)
+        for line in lines:
+            if line[0] in ("min", "max"):
+                slacks.setdefault((mode, corner, line[0]), {})[line[1]] = float(line[2])
+    return slacks
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(fraction * (len(ordered) - 1) + 0.5))]
+
+
+def difference_rows(label, own, reference):
+    """own minus reference at the endpoints of both: positive where own reads more slack than sign-off"""
+    common = sorted(set(own) & set(reference))
+    if not common:
+        return None
+    delta = [own[pin] - reference[pin] for pin in common]
+    near = [own[pin] - reference[pin] for pin in common if reference[pin] < 20.0]
+    worst_pin = max(common, key=lambda pin: own[pin] - reference[pin])
+    return (f"{label:22} {len(common):6d} {min(reference.values()):9.2f} {min(own.values()):9.2f} "
+            f"{max(delta):8.2f} {min(delta):8.2f} {sum(delta) / len(delta):7.2f} "
+            f"{percentile([abs(d) for d in delta], 0.95):7.2f} "
+            f"{(max(near) if near else float('nan')):8.2f} {len(near):5d}  {worst_pin}")
+
+
+def compare(database, folder, views, signoff, eco_slacks, width):
+    own_spef = extract(database, folder, width)
+    signoff_spefs = {"slow": os.path.join(signoff, "SS.spef"), "fast": os.path.join(signoff, "FF.spef")}
+    for path in signoff_spefs.values():
+        if not os.path.isfile(path):
+            print(f"eco_fix_plan: FAIL no sign-off extraction {path}")
+            return 2
+    own = slack_lists(database, {"slow": own_spef, "fast": own_spef}, views, folder, "own", width)
+    reference = slack_lists(database, signoff_spefs, views, folder, "signoff", width)
+    print(f"{'check':22} {'ends':>6} {'signoff':>9} {'own':>9} {'maxdiff':>8} {'mindiff':>8} {'mean':>7} "
+          f"{'p95abs':>7} {'max<20':>8} {'n<20':>5}  endpoint of maxdiff")
+    compared = 0
+    for mode in MODES:
+        for corner, kind, name in (("fast", "min", "hold FF"), ("slow", "max", "setup SS")):
+            key = (mode, corner, kind)
+            row = difference_rows(f"{mode} {name}", own.get(key, {}), reference.get(key, {}))
+            if row:
+                print(row)
+                compared += 1
+    if eco_slacks:
+        session = {"min": {}, "max": {}}
+        with open(eco_slacks) as channel:
+            for line in channel:
+                kind, pin, slack = line.split()
+                session[{"hold": "min", "setup": "max"}[kind]][pin] = float(slack)
+        for corner, kind, name in (("fast", "min", "hold FF"), ("slow", "max", "setup SS")):
+            row = difference_rows(f"eco session {name}", session[kind], reference.get(("func", corner, kind), {}))
+            if row:
+                print(row)
+                compared += 1
+    if compared == 0:
+        print("eco_fix_plan: FAIL no endpoint compared")
+        return 2
+    print(f"eco_fix_plan: compared {compared} mode and corner pairs (slacks in ps; diff = own - sign-off)")
+    return 0
+
+
 def main(argv):
+    if len(argv) >= 6 and argv[1] == "compare":
+        database, folder, views, signoff = argv[2:6]
+        os.makedirs(folder, exist_ok=True)
+        width = int(os.environ.get("THREADS", "4"))
+        return compare(database, folder, views, signoff, argv[6] if len(argv) > 6 else None, width)
     if len(argv) < 5 or argv[1] not in ("plan", "verify") or (argv[1] == "plan" and len(argv) < 6):
         print("eco_fix_plan: FAIL usage: eco_fix_plan.py plan|verify DATABASE DIR VIEWS [OUT]")
         return 2

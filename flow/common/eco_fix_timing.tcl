@@ -7,15 +7,17 @@
 # Run as: openroad -no_init -no_splash -threads 1 -exit flow/common/eco_fix_timing.tcl, with
 #   FIX_DB       the routed database
 #   FIX_SPEF     the extraction: written when FIX_STEP = extract, read otherwise
-#   FIX_STEP     extract | hold | setup
-#   FIX_MODE     func, shift, capture or mbist (hold and setup)
-#   FIX_OUT      the result file (hold and setup)
-#   FIX_TARGET   hold: endpoints with less hold slack than this (ps) at FF are listed
+#   FIX_STEP     extract | hold | setup | slacks
+#   FIX_MODE     func, shift, capture or mbist (hold, setup and slacks)
+#   FIX_OUT      the result file (hold, setup and slacks)
+#   FIX_TARGET   hold and slacks: endpoints with less slack than this (ps) are listed
 #   FIX_PINS     setup: a file of endpoint pins, one a line, whose setup slack at SS is listed
+#   FIX_CORNER   slacks: slow or fast
 # Output lines (tab-separated):
 #   worst  MODE CORNER SETUP_PS HOLD_PS           the worst slacks of the session
 #   hold   PIN SLACK_PS STARTPOINT                hold: each listed endpoint
 #   setup  PIN SLACK_PS                           setup: each pin of FIX_PINS ("none" where no path ends)
+#   min    PIN SLACK_PS, max PIN SLACK_PS         slacks: each endpoint under FIX_TARGET, hold and setup
 # Slacks of paths are read in the library's time unit (ps), the worst slacks in seconds.
 # A session that ends without "done" in FIX_OUT has failed.
 
@@ -42,7 +44,11 @@ if {$step eq "extract"} {
 
 set mode [setting FIX_MODE]
 set out [setting FIX_OUT]
-set corner [dict get {hold fast setup slow} $step]
+if {$step eq "slacks"} {
+    set corner [setting FIX_CORNER]
+} else {
+    set corner [dict get {hold fast setup slow} $step]
+}
 set process [dict get {slow SS fast FF} $corner]
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -77,6 +83,14 @@ if {$step eq "hold"} {
         incr count
     }
     puts "eco_fix_timing: $count endpoints below [setting FIX_TARGET] ps of hold in $mode at $process"
+} elseif {$step eq "slacks"} {
+    set target [setting FIX_TARGET]
+    foreach delay {min max} {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+            puts $channel [join [list $delay [get_full_name [get_property $path endpoint]] \
+                [format %.2f [get_property $path slack]]] \t]
+        }
+    }
 } else {
     set pins [open [setting FIX_PINS]]
     foreach name [split [string trim [read $pins]] \n] {
