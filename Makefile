@@ -147,9 +147,11 @@ ECO_REROUTE = $(TOP_RESULTS)/5_eco_reroute.txt
 ECO_REROUTE_NETS = $(TOP_RESULTS)/5_eco_reroute_nets.txt
 WIRE_SHORTS = openroad -python -no_splash -exit $(CURDIR)/flow/common/wire_shorts.py
 # The own extraction equals sign-off's net for net (make eco-correlation on the routed top of run top-12), so
-# the margins cover only the nets that the repair changes, which are timed on their global routes until
-# eco-fix-top extracts them (3.1 ps of setup in run top-10), and the partition views' 2 ps against flat timing.
-ECO_SETUP_MARGIN := 5
+# the margins cover the nets that the repair changes, which it times on their global routes. In run top-12 a
+# margin of 5 ps left u_merge/slot[0].block_time[30] at -2.1 ps on the new extraction, where the repair had
+# read at least +7.1 ps after upsizing one AND4 on its path. Hold needs only the partition views' 2 ps against
+# flat timing, since eco-fix-top repairs hold again on the new extraction.
+ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN := 2
 ECO_SPEF = $(TOP)/eco/top.spef
 # The detailed routing of an ECO (flow/common/eco_route.tcl), started again as described above: $(1) the placed
