@@ -623,68 +623,81 @@ of lane-11.
 Routed top
 ----------
 
-The top routes on M2 to M7. In run top-09 global routing finished without overflow
-once the M7 straps were cut out of the corridor between ``u_lane1`` and the notch
-(Supply grid), and detailed routing ended with no violation after 66 minutes at
-eight threads (11,616 violations after the first pass, then 1,563 and 1,157). Fill
-and a GDS with the partitions' GDS merged in followed. In run top-10 detailed
-routing took 81 minutes and ended with one M2 spacing marker between
-``blk_data[49]`` and ``u_lane1``'s obstruction, which the ECO routed again. In run
-top-11 it took 124 minutes: 2 markers of the same kind at ``u_lane1`` and ``u_lane2``
-from the seventh pass to the 64th, which the flow now ends after 24 passes.
+The top routes on M2 to M7. The floorplan keeps the last M3 track beside the notch's
+vertical edge (x 145.008 to 145.044 um) and the last M2 track under its lower edge
+(y 164.106 to 164.160 um) free, since a via on either track reaches within 13 nm of the
+notch where M2 spacing asks 18 nm. Runs top-10, top-11, signoff-03 and signoff-04 ended
+their detailed routing with such markers (``blk_data[49]`` and ``cfg_umax[4]``), which
+the ECO then routed again, and up to signoff-06 the strips were added only by
+``eco-fix-top``. With the strips in the floorplan, the detailed routing of run top-12
+ended with no violation in 16.5 minutes at twelve threads. Detailed routing stops after
+24 passes (``DETAILED_ROUTE_END_ITERATION``); markers that remain go to the ECO.
 
-Hold is repaired after the clock tree only, since the flow's repair at global routing
-re-routes the design after every buffer. ``make eco-top`` then works on the routed
-database in sessions of its own (``flow/common/eco.tcl``), each with one mode's
-constraints alone: in ``func`` it repairs slew and capacitance with a margin of 20%,
-then setup and hold with margins of 10 and 15 ps, and in ``shift`` and ``capture``
-hold alone. Cells that it does not add or resize stay locked while the new ones are
-legalised. The nets whose pins changed, those of new, moved or resized cells, and
-those that the router's last report marks, lose their wires, and ``flow/common/eco_route.tcl`` routes them again in a
-session of its own; where the router stops on a pin without an access point
-(DRT-1231), the nets of that pin's cell are routed again too, and when one cell stops
-it twice, every signal net along its guides. In run top-09 the ECO's routing, then
-one session with the repairs, stopped on a scan enable pin with DRT-1231, also with
-every net within 2 um of a new or moved cell routed again; a trial of the new
-sessions on that database got past it once the flop's own five nets were routed
-again. In run top-10 the first round inserted 28 buffers for slew, two for setup
-and 39 for hold, with margins of 5 ps, and routed clean in one start; sign-off then
-read one setup endpoint 0.4 ps and one hold endpoint 4.0 ps short, 3.1 and 9.2 ps
-below the ECO's estimates, hence the larger margins.
+Hold is repaired after the clock tree with placement parasitics and a margin of 10 ps
+(``HOLD_SLACK_MARGIN``), since the flow's repair at global routing routes the design
+again after every buffer. Two ECO stages follow on the routed database.
 
-In run top-11 the ECO with margins of 10 and 15 ps inserted 29 buffers for slew and
-1,746 for hold in ``func`` (1,832 endpoints below 15 ps, since the clock stage repairs
-hold to 10 ps), and its setup repair stopped at -2.6 ps on the ``m_axis_tready`` path
-into ``u_out_buffer/queue_entry2[80]``. The ``shift`` session's five hold buffers then
-stopped the incremental global router with GRT-0116 (congestion), on a database whose
-layers were used at most 20% at global routing; a later session now lets the detailed
-router settle such congestion (``-allow_congestion``). Its routing stopped twice: on
-``u_index/read_index[4]``'s scan enable pin (DRT-1231), which the second start routed
-past, and then with DRT-0206 (checkConnectivity) on ``s_axis1_tdata[11]`` at the right
-edge of ``u_lane1``, in the strip that the partition's abstract left unobstructed
-(see the views above), after holding 2 markers from its sixth pass. The ECO's routing
-now stops after ``DETAILED_ROUTE_END_ITERATION`` passes as the flow's does.
+``make eco-top`` extracts the routed top with OpenRCX and the kit's rules
+(``flow/common/eco_fix_timing.tcl``) and repairs slew and capacitance with a margin of
+20%, then setup and hold in ``func`` (``flow/common/eco.tcl``, with ``flow.sdc``), on
+that extraction at both corners. Nets that the repair changes are timed on their
+global routes. Cells that it does not add or resize stay locked while the new ones are
+legalised. The nets whose pins changed, those of new, moved or resized cells, and those
+that the router's last report marks, lose their wires and are routed again in a session
+of their own (``flow/common/eco_route.tcl``). Where the router stops on a pin without
+an access point (DRT-1231), the nets of that pin's cell are routed again too, and when
+one cell stops it twice, every signal net is routed again along its guides.
 
-``make eco-fix-top`` follows the ECO on its routed database. The ECO times with
-global-route parasitics, and in run signoff-04 sign-off's extraction read the hold of
-``scan_in[29]`` into its chain at -0.3 ps at FF, 13.3 ps below the ECO's last estimate.
-The stage times the way sign-off does (``flow/common/eco_fix_timing.tcl``: OpenRCX with
-the kit's rules, one corner and one mode a session), which read the same -0.32 ps on
-signoff-04's routed top, and ``flow/common/eco_fix_plan.py`` lists every endpoint whose
-hold at FF lies below 12 ps on a path from an input port (flat timing reads those 5.4 ps
-worse than the top alone, since its port reference counts the partitions' registers) or
-below 5 ps elsewhere, in any mode, with one ``BUFx2_ASAP7_75t_R`` for each 8 ps short,
-where setup at SS leaves room. ``flow/common/eco_fix.tcl`` places those buffers at the
-endpoints' pins, with every other cell locked. The same stage puts keep-out strips on
-the last track along the notch's inner edges (M3 along the vertical edge, x 145.008 to
-145.044 um; M2 along the horizontal edge, y 164.106 to 164.160 um;
-``flow/common/notch_strips.py``): runs top-10, signoff-03 and signoff-04 ended with M2
-spacing markers against the notch from vias on the last M3 track, whose M2 enclosure
-reaches within 13 nm of the notch. The nets with wires in the strips and the nets of the
-ECO's last markers lose their wires, and the ECO's routing loop routes what changed. The
-stage then times the new extraction in every mode at SS and FF and reports any negative
-slack for sign-off to judge. On run signoff-04's routed top (run signoff-05) it added 5
-buffers before four scan-input endpoints, routed 11 nets again (``cfg_umax[4]`` and
-``net145`` from the strips), and the router ended with no marker after five passes in
-38 minutes; hold at FF then read +9.2 ps at the least in every mode (-0.32 ps before),
-setup at SS +15.9 ps.
+``make eco-fix-top`` then extracts the ECO's result and times hold at FF in every mode,
+one corner and one mode a session as sign-off does (``flow/common/eco_fix_plan.py``). It
+puts one ``BUFx2_ASAP7_75t_R`` for each 8 ps short before every endpoint below 8 ps on
+a path from an input port or below 2 ps elsewhere, where setup at SS leaves room
+(``flow/common/eco_fix.tcl``), routes the changed nets as above, and times the new
+extraction in every mode at SS and FF. A negative slack there is reported for sign-off
+to judge.
+
+Extraction and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Up to run signoff-06 the ECO timed the routed top on its global routes with margins
+of 10 ps for setup and 15 ps for hold, because sign-off's extraction had read hold 9.2 ps
+below that estimate in run top-10. The clock stage had already repaired hold to 10 ps,
+so most of the 1,700 hold buffers of signoff-06's ECO repaired the estimate and not a
+violation. ``make eco-correlation`` compares the top's own extraction with sign-off's
+(``signoff run --only parasitics``) on one database, endpoint by endpoint, for every
+endpoint under 60 ps of slack. On the routed top of run top-12, before the ECO:
+
+======================  =========  ===========  ===========  ==================  ==================
+Timing                  Endpoints  Worst, sign  Worst, own   Own minus sign-off  Under 20 ps
+                                   -off (ps)    (ps)         (ps)                (sign-off)
+======================  =========  ===========  ===========  ==================  ==================
+``func`` hold FF        11,498     +1.01        +1.01        0.00                4,943
+``func`` setup SS       493        -30.11       -30.11       0.00                213
+``shift`` hold FF       9,633      +2.54        +2.54        0.00                4,252
+``mbist`` hold FF       11,185     +1.04        +1.04        0.00                4,900
+ECO session, hold FF    11,496     +1.01        +2.74        -1.74 to +3.55      4,943
+ECO session, setup SS   493        -30.11       -30.11       -21.43 to 0.00      213
+======================  =========  ===========  ===========  ==================  ==================
+
+The two extractions are the same SPEF net for net, apart from the escaping of names.
+The ECO's own session, with both corners loaded and ``flow.sdc``, reads hold up to
+3.55 ps better than sign-off at ``u_out_buffer/queue_count[0]`` and at most 2.66 ps
+better below 20 ps, and setup up to 21.43 ps worse on the ``m_axis_tready`` paths that
+``flow.sdc`` times 20 ps later. On that extraction one endpoint lies under 2 ps of hold
+in ``func``: ``u_regs/access_low[0]``'s scan input from ``scan_in[29]`` (+1.01 ps),
+whose capture register is clocked 23.5 ps after the register nearest the mean arrival
+to which the port's budget refers. Sixteen more lie under 5 ps: one from ``scan_in[28]``
+and 15 scan stitches, nine of them a register's QN straight into the next SI (0.1 to
+0.7 ps of wire) and six through one buffer (about 17 ps). In the three stitches read
+with their clock paths, the capture leaf is 25 to 37 ps later than the launch leaf,
+about 20 ps of it the 5% early and late derates on the unshared part of the tree. No
+path under the margin comes from skew between branches of the tree, so the tree is
+kept, and the 1,785 endpoints between 2 and 15 ps need no buffer.
+
+The hold margin is therefore 2 ps in both stages, the partition views' allowance
+against flat timing (Integration), and 8 ps on paths from the input ports, which flat
+timing reads 5.4 ps worse than the top alone because its port reference counts the
+partitions' registers. The setup margin is 15 ps. With 5 ps, the repair in run top-12
+upsized one AND4 on the path into ``u_merge/slot[0].block_time[30]`` and read at least
++7.1 ps there on the global routes of its changed nets, where the new extraction read
+-2.1 ps.
