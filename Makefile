@@ -81,12 +81,26 @@ abstract-lane: place-lane
 # top-10 on the placement of top-09).
 VIEW_CLOCK_SLEWS := 47 32 24
 
-# one corner per session, since a session with several corners gives every view the slow clock-to-output
-$(VIEWS)/wfc_lane.lef: $(if $(wildcard $(LANE)/final.odb),$(LANE)/final.odb,$(LANE_RESULTS)/3_place.odb) constraints/wfc_lane/func.sdc flow/common/abstract.tcl
+# One corner per session, since a session with several corners gives every view the slow clock-to-output. Each
+# session rewrites the model writer's arcs with the derates and adds an early clock-to-output arc
+# (flow/common/view_arcs.tcl), and keeps the writer's own model as wfc_lane_CORNER_model.lib. The routed
+# partition's views then get tables over the load at each output and the slew at each input, measured on its
+# netlist (flow/common/view_tables.tcl).
+$(VIEWS)/wfc_lane.lef: $(if $(wildcard $(LANE)/final.odb),$(LANE)/final.odb,$(LANE_RESULTS)/3_place.odb) constraints/wfc_lane/func.sdc \
+		flow/common/abstract.tcl flow/common/view_arcs.tcl flow/common/view_measure.tcl flow/common/view_tables.tcl \
+		flow/common/lane_wrapper.tcl flow/common/spef_ground.tcl
 	mkdir -p $(VIEWS)
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNER=WC WFC_VIEW=slow VIEW_CLOCK_SLEW=$(word 1,$(VIEW_CLOCK_SLEWS))
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNER=TC WFC_VIEW=typical VIEW_CLOCK_SLEW=$(word 2,$(VIEW_CLOCK_SLEWS))
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNER=BC WFC_VIEW=fast VIEW_CLOCK_SLEW=$(word 3,$(VIEW_CLOCK_SLEWS))
+	$(if $(wildcard $(LANE)/final.odb),for view in slow:SS:1 typical:TT:2 fast:FF:3; do \
+		set -- $$(echo $$view | tr : ' '); \
+		VIEW_FILE=$(VIEWS)/wfc_lane_$$1.lib VIEW_CORNER=$$2 VIEW_CLOCK_SLEW=$$(echo $(VIEW_CLOCK_SLEWS) | cut -d' ' -f$$3) \
+			VIEW_NETLIST=$(LANE_RESULTS)/6_final.v VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
+			sta -no_init -no_splash -threads 1 -exit flow/common/view_tables.tcl > $(VIEWS)/view_tables_$$1.log 2>&1 \
+			|| { tail -3 $(VIEWS)/view_tables_$$1.log; exit 1; }; \
+		grep '^view_tables:' $(VIEWS)/view_tables_$$1.log; \
+	done)
 
 # the routed partition's mean clock insertion delay, which the top's clock stage adds at each partition's clock pin
 $(VIEWS)/wfc_lane_clock.txt: $(LANE)/final.odb constraints/wfc_lane/func.sdc flow/common/block_clock.tcl flow/common/setup.tcl

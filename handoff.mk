@@ -100,6 +100,13 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 
 HANDOFF_TOP_TIMING := func:SS func:FF mbist:SS mbist:FF shift:SS capture:FF
 HANDOFF_LANE_TIMING := func:SS shift:FF capture:SS mbist:FF
+# the partition's views against its netlist, each corner at the clock slew that the view was written with
+HANDOFF_LANE_VIEWS := SS:$(word 1,$(VIEW_CLOCK_SLEWS)) FF:$(word 3,$(VIEW_CLOCK_SLEWS))
+handoff_lane_view = VIEW_CORNER=$(word 1,$(subst :, ,$(1))) VIEW_CLOCK_SLEW=$(word 2,$(subst :, ,$(1))) VIEW_LOAD=10 \
+	VIEW_LIB=$(HANDOFF)/lib/wfc_lane_$(word 1,$(subst :, ,$(1))).lib VIEW_NETLIST=$(HANDOFF)/verilog/wfc_lane.v \
+	VIEW_SPEF=$(HANDOFF)/spef/wfc_lane_$(word 1,$(subst :, ,$(1))).spef \
+	VIEW_REPORT=$(HANDOFF)/reports/lane_view_$(word 1,$(subst :, ,$(1))).txt \
+	$(handoff_sta) scripts/lane_view_timing.tcl > $(HANDOFF)/reports/lane_view_$(word 1,$(subst :, ,$(1))).log 2>&1
 handoff_timing = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst :, ,$(2))) HANDOFF_CORNER=$(word 2,$(subst :, ,$(2))) \
 	HANDOFF_DIR=$(HANDOFF) FLAT_DIR=$(HANDOFF_FLAT) \
 	$(handoff_sta) scripts/handoff_check_timing.tcl > $(HANDOFF)/reports/timing_$(1)_$(subst :,_,$(2)).log 2>&1
@@ -121,9 +128,11 @@ handoff-check: handoff-views
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_LIBS="$(filter %.lib,$(HANDOFF_VIEWS))" \
 		$(handoff_sta) scripts/handoff_check_liberty.tcl > $(HANDOFF)/reports/liberty.log 2>&1 || status=1; \
 	$(call handoff_result,liberty,1); \
+	$(foreach run,$(HANDOFF_LANE_VIEWS),{ $(call handoff_lane_view,$(run)) || status=1; }; \
+		$(call handoff_result,lane_view_$(word 1,$(subst :, ,$(run))),1);) \
 	$(foreach run,$(HANDOFF_LANE_TIMING),{ $(call handoff_timing,wfc_lane,$(run)) || status=1; }; \
 		$(call handoff_result,timing_wfc_lane_$(subst :,_,$(run)),2);) \
 	$(foreach run,$(HANDOFF_TOP_TIMING),{ $(call handoff_timing,wfc_top,$(run)) || status=1; }; \
-		$(call handoff_result,timing_wfc_top_$(subst :,_,$(run)),6);) \
+		$(call handoff_result,timing_wfc_top_$(subst :,_,$(run)),10);) \
 	if [ $$status -ne 0 ]; then echo "handoff: FAIL, see $(HANDOFF)/reports"; fi; \
 	exit $$status

@@ -40,13 +40,17 @@ View                                           Made by, and what it rests on
 ``lef/wfc_top.lef``                            ``scripts/handoff_layout.tcl`` from the top's database: the
                                                outline, the signal pins as placed, the M9 straps of each rail
                                                as supply pins, and obstructions over the L.
-``lib/wfc_lane_SS.lib``, ``_FF``, ``_TT``      The partition's timing models that the flow writes for the top
+``lib/wfc_lane_SS.lib``, ``_FF``, ``_TT``      The partition's timing views that the flow writes for the top
                                                (libraries ``wfc_lane_slow``, ``wfc_lane_fast`` and
                                                ``wfc_lane_typical``), one corner per session, in the ``func``
                                                mode, from the final database with the flow's own extracted
                                                parasitics and the clock tree's insertion delay, with the
                                                slew at ``clk`` that the top's ICGx4 lane gate gives it
-                                               (47, 32 and 24 ps at SS, TT and FF).
+                                               (47, 32 and 24 ps at SS, TT and FF). ``write_timing_model``
+                                               writes each model, and ``flow/common/view_arcs.tcl`` and
+                                               ``flow/common/view_tables.tcl`` rewrite its arcs as described
+                                               below. The writer's own model stays beside the view as
+                                               ``build/wfc_lane/views/wfc_lane_CORNER_model.lib``.
 ``lib/wfc_top_MODE_CORNER.lib``                ``scripts/handoff_liberty.tcl``, one session for each of the
                                                four modes and three corners: the final top database, the
                                                parasitics of that corner, the partition's model of that
@@ -74,25 +78,113 @@ View                                           Made by, and what it rests on
 
 The kit has only a typical view of the SRAMs, so every timing arc that involves
 them, in both levels' Liberty, is an estimate. The Liberty files are timing models
-(``write_timing_model``): a setup and hold check at each input and a clock to output
-delay at each output, both relative to the clock port and including the insertion
-delay of the block's tree. The model writer sets port delays and derates aside, so
-the models hold no budget and no OCV. The constraints of the chip supply them. Each
-corner is written in a session of its own, because a session that holds several
-corners gives the fast model the slow delays. The timing models are written from
-constraints without driving cells and without output loads, because the model
-writer adds the delay of the clock port's driver to every arc and the SDC's load to
-the load of every output arc (13 ps at each output of the partition's fast view with
-its 10 fF, 195.4 against 182.4 ps at ``blk_data[40]`` on the database of run lane-13).
+(``write_timing_model``): a setup and hold check at each input and clock to output
+delays at each output, relative to the clock port and including the insertion delay
+of the block's tree. Each corner is written in a session of its own, because a
+session that holds several corners gives the fast model the slow delays. The models
+are written from constraints without a driver on the clock and without output loads,
+because the model writer adds the delay of the clock port's driver to every arc and
+the SDC's load to the load of every output arc (13 ps at each output of the
+partition's fast view with its 10 fF, 195.4 against 182.4 ps at ``blk_data[40]`` on
+the database of run lane-13). The top's models hold no budget and no OCV, which the
+constraints of the chip supply.
 
-Each clock to output arc is the late path of its corner without derates, also in
-the fast model: at FF and a load of 10 fF, ``blk_data[40]`` reads about 193.0 ps in
-the model (between 188.0 ps at 5.76 fF and 194.8 ps at 11.52 fF), within 1 ps of
-the partition's own late path before derates (193.7 ps), where its early path
-reads 182.9 ps. A top timed with the models therefore reads hold across the partition
-boundary better than flat timing of both netlists does: by 12.5 ps at FF and 14.3 ps
-at SS on run top-11. Hold across the boundary is judged flat (``make
-own-flat-timing``), and the top's ECO repairs hold with a margin of 15 ps.
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top derates the clock to output arcs of a partition's view as it derates every
+cell (0.95 early and 1.05 late) and applies no derate to its setup and hold arcs. Each
+arc of the views is therefore written so that a top timed with them reads what flat
+timing of both netlists reads:
+
+=========================  ===========================================================
+Arc                        Value
+=========================  ===========================================================
+setup at an input          the partition's worst margin with the SDC's derates (data
+                           late, clock early), from the pin, for each slew at the pin
+                           from 5 to 320 ps
+hold at an input           the same with data early and clock late
+clock to output, late      the latest arrival at the pin with the derates, divided by
+                           1.05, for each load of the table
+clock to output, early     a second timing group (``sdf_cond : "early"``) with the
+                           earliest arrival, divided by 0.95
+=========================  ===========================================================
+
+``write_timing_model`` sets the SDC's derates aside, counts each input's driving cell
+into its setup and hold arcs, gives each output only its late arrival, writes each
+setup and hold arc as one value for the slew that the SDC's driver gives the port, and
+takes the slope of an output's table over the load from the driving cell alone. The
+views are written in two steps:
+
+* ``flow/common/view_arcs.tcl``, in the writer's session, measures every arc again with
+  the derates and without them, holds the figure without derates to the writer's within
+  0.05 ps, and writes the view with the derated arcs and the early timing group.
+  OpenSTA keeps only one of two timing groups that differ in nothing else, which is why
+  the early arc carries an ``sdf_cond`` of its own. No SDF is annotated on the views.
+  The placed partition's views, which CI writes, take this step only.
+* ``flow/common/view_tables.tcl`` times the routed partition's netlist with the flow's
+  SPEF in a wrapper (``flow/common/lane_wrapper.tcl``), whose own SPEF puts each load of
+  the table at an output, while each input is driven by an ideal edge of each slew. It
+  writes the arrivals and slews at the outputs into their tables and the margins into
+  tables over the slew at the pin (template ``view_check_slew``). With the load and the
+  driver of the writer's session, the wrapper reads every arc within 0.02 ps of the
+  first step.
+
+The views rest on the final database, the flow's own extraction of it, the ``func``
+constraints of the partition, the slew at ``clk`` given above, and the top's derates of
+0.95 and 1.05 on cell delays. Arcs whose paths pass an SRAM rest on its typical view
+and are estimates.
+
+The writer's own models were optimistic at the partition boundary for five reasons:
+
+* Setup and hold arcs without derates, which leave out 5% of the partition's clock
+  insertion (about 187 ps at SS) and of the data path.
+* The driving cell of the input counted into each arc, which the top adds again as its
+  own driver's delay (3.2 ps of hold at ``rst_n`` at SS).
+* The late arrival in place of the early one. The kit's Liberty gives each pin a range
+  of capacitance, and the early clock tree and data path use its lower end, so the
+  early arrival at an output comes before the late one at the same corner even
+  without derates.
+* The slope over the load. The writer adds the driving cell's own delay for the added
+  load, as if the wire to the port were lumped at the driver. ``bist_done``, whose port
+  wire has 1.37 kohm, read its late arrival 5.2 ps early at SS with 10 fF.
+* One setup and hold value for every slew. The top drives ``cfg_umax`` of all four
+  partitions over one long net, and the slow edge at the pin costs the partition's
+  first buffer there about 110 ps more than the slew of a BUFx4 does.
+
+On the final partition built from commit 7618981, the first two made each hold arc
+13.9 to 18.8 ps too small at SS and 9.1 to 10.9 ps at FF, and each setup arc 10.7 to
+21.9 ps and 6.9 to 14.6 ps too small. The early arc lies 12.5 to 21.6 ps below the
+late one at SS and 8.0 to 12.2 ps at FF, at the pin's own load (``view_arcs:`` lines
+of ``make build/wfc_lane/views/wfc_lane.lef``).
+
+The partition read-back (``scripts/lane_view_timing.tcl``, 10 fF at each port, which
+also slows each input's edge) on that partition with ``signoff``'s SPEF gives, as the
+view's slack less the netlist's at the worst arc of each kind:
+
+====================  ===============  ===============  =========  =========
+Arc                   writer, SS       writer, FF       view, SS   view, FF
+====================  ===============  ===============  =========  =========
+setup at an input     +34.5 (rst_n)    +19.5 (rst_n)    +0.4       +0.0
+hold at an input      +10.2            +6.9             +0.8       +0.4
+clock to output,      +5.0             +5.3             +0.2       +0.1
+late                  (bist_done)      (bist_done)
+clock to output,      +20.0            +11.1            +0.0       +0.1
+early                 (blk_data[41])   (blk_data[16])
+====================  ===============  ===============  =========  =========
+
+The most pessimistic arc of the new views reads 0.2 ps below the netlist at both
+corners. At the top, the views keep two known differences from flat timing, both at
+the clock pin. The view presents the pin's whole capacitance (12.6 fF) lumped, where
+flat timing sees the partition's clock wire behind its resistance, so the top's ICGx4
+lane gate reads 3.7 ps (FF) to 5.3 ps (SS) slower with the views. The arcs are written
+for one clock slew, the rising edge's, while the gate's falling edge is faster (35
+against 47 ps at SS), so the clock to output arcs of the falling edge (``scan_out``,
+behind the lockup latches) read up to about 6 ps late at SS. Both make the views
+optimistic for hold at the outputs and for setup at the inputs (table below).
+Paths under ``set_max_delay -ignore_clock_latency`` keep the partition's clock
+insertion inside the arc, so the views are pessimistic on them by up to 194 ps
+(``bist_fail_addr*`` into the TAP's data registers at SS).
 
 The scan chain descriptions are written by ``make chains`` (Test chapter).
 
@@ -119,51 +211,68 @@ Netlists (OpenROAD)                      the netlist with physical cells linked 
 Liberty (OpenSTA)                        every model read, its pins equal to its level's ports, with setup,
                                          hold and clock to output arcs, and the lanes and block or output
                                          stream timed to ``clk``
-Partition Liberty against flat timing    the top's netlist with the partition's models in ``func`` and
-                                         ``mbist`` at SS and FF, held to the flat timing of both netlists
-                                         (``scripts/flat_timing.tcl``, ``make own-flat-timing``): worst setup
-                                         and hold no more than 20 ps below the flat figures, and the worst hold
-                                         across the partition pins within 20 ps of the flat one. The flat
-                                         figures are those that the flat timing last wrote into
-                                         ``build/scripts/flat_timing``, and their date is shown with the
-                                         result, so the comparison holds only after the flat timing has run
-                                         on the same databases and constraints.
+Partition Liberty against its netlist    ``scripts/lane_view_timing.tcl`` at SS and FF: the partition's netlist
+                                         with its SPEF, and its view, each in the same wrapper with 10 fF at each
+                                         output and a BUFx4 at each input, at the clock slew of the view; at every
+                                         port, the setup and hold slack of an input and the early and late
+                                         arrival of an output, for each edge, at most 2 ps better with the view
+Partition Liberty against flat timing    the top's netlist with the partition's views in ``func`` and ``mbist``
+                                         at SS and FF, against flat timing of both netlists
+                                         (``scripts/flat_timing.tcl``, ``make own-flat-timing``): at every pin of
+                                         the four partitions the worst setup and hold slack of the paths through
+                                         it, and the worst setup and hold over the top's own endpoints, each at
+                                         most 2 ps better with the views. Both sides read these figures alike
+                                         (``scripts/boundary_slack.tcl``). The flat figures are those that the
+                                         flat timing last wrote into ``build/scripts/flat_timing``, and their
+                                         date is shown with the result, so the comparison holds only after the
+                                         flat timing has run on the same databases and constraints.
 SPEF and SDC (OpenSTA)                   each level's netlist with its SPEF at SS and FF, and each mode's SDC:
                                          every net with a load annotated, and no object of the SDC missing
 =======================================  ======================================================================
 
-On the databases of runs lane-13 and top-08 the comparison failed. With the
-partition's models the worst hold across the partition pins was 22.8 ps in
-``func`` at FF and 24.4 ps in ``mbist`` at SS, where the flat timing found 0.6 and
--6.4 ps, so the models are optimistic at the boundary by up to about 31 ps, and hold
-across the boundary is to be judged flat. In ``mbist`` at FF the models gave a worst
-setup of 152.5 ps on the output stream's ready path, which the flat timing reports
-in ``func`` (158.1 ps) and not in ``mbist`` (381.2 ps); the cause is not yet known.
-The flat figures of ``func`` at SS could not be read, because the flat timing's
-last run of that mode stopped on its SDC.
+Until the views were rewritten arc by arc, the comparison took only the worst setup and
+hold of the whole design and the worst hold across the partition pins, within 20 ps.
+It failed on runs top-08 and top-10 (boundary hold up to about 31 ps better with the
+views) and passed from run top-11 on, with the views 12 to 15 ps optimistic (21.6
+against 9.3 ps in ``func`` at FF in runs signoff-05 and signoff-06). Two causes were
+fixed then: the SDC's output load counted into every output arc (13 ps), and the
+test-mode sessions' generated clocks on the open gates without latency (``mbist`` hold
+-155.6 ps on top-10). A fast view written then with ideal input transitions came out
+identical byte for byte, because a driving cell in the SDC takes precedence over an
+input transition in OpenSTA, so that experiment did not remove the drivers.
 
-On the databases of runs lane-13 and top-10 (first ECO round), with the partition's
-views written at the slew that the top's ICGx4 lane gate gives ``clk``, the
-comparison failed again: boundary hold 71.6 ps with the views against 45.5 ps flat in
-``func`` at SS, and 21.9 against -2.6 ps at FF, about 25 ps optimistic; in ``mbist``
-the check's session read hold of -155.6 ps (SS) and -123.8 ps (FF) with the views,
-where flat timing reads 1.0 and -3.8 ps and signoff, with the same views, -4.0 ps;
-and the read-back of the top's ``shift`` and ``capture`` Liberty found no arc from
-``s_axis0_tvalid`` or ``s_axis3_tdata[0]`` to ``clk``. A fast view written with ideal
-input transitions in place of the input drivers came out identical byte for byte, so
-the drivers are not the cause. Hold across the boundary is judged flat.
+The comparison as it stands was run on the routed top built from commit 7618981 after
+its ECO (``make eco-top``) and before ``make eco-fix-top``, with the partition built
+from the same commit, ``signoff run --only parasitics`` of both, and
+``scripts/flat_timing.tcl`` at two sessions at a time (``FLAT_JOBS=2``). Flat timing
+read setup -2.1 ps at SS and hold -3.5 ps at FF on that top
+(``u_regs/access_low[0]/SI``). The figures are the views' slack less the flat slack at
+the worst pin:
 
-Two causes were found after top-10. The model writer added the SDC's 10 fF output load
-to every output arc of the partition's views (13 ps), and the check's test-mode
-sessions gave the generated clocks on the open clock gates no latency, so the
-registers behind the gates were clocked at 0 (the ``mbist`` figures above). With the
-views written without the load and the gates timed as in flat timing
-(``scripts/open_gates.tcl``), the check's ``func`` sessions on the routed database of
-run top-11, before its ECO, read boundary hold 69.1 ps at SS and 13.0 ps at FF
-against 54.8 and 0.5 ps flat, and passed; on top-10's views its ``mbist`` sessions
-read hold 1.1 and -4.0 ps against 1.0 and -3.8 ps flat. The views remain optimistic
-at the boundary by 12 to 15 ps, since the model writer gives the late path at every
-corner.
+=================  ================  ================  ================  ================
+Check              writer, SS        writer, FF        views, SS         views, FF
+=================  ================  ================  ================  ================
+boundary setup     +109.4            +65.4             +11.3             +6.9
+                   (cfg_umax[5])     (cfg_umax[5])     (u_lane1/         (u_lane3/
+                                                       scan_in[0])       bist_done)
+boundary hold      +26.6             +14.9             +12.6             +3.9
+                   (u_lane1/         (u_lane1/         (u_lane3/         (u_lane0/stat_
+                   blk_data[41])     blk_data[16])     scan_out[2])      drop_channel[1])
+top setup          0.0               -4.0              0.0               -4.0
+top hold           -2.3              +4.2              -2.3              +4.2
+verdict            FAIL              FAIL              FAIL              FAIL
+=================  ================  ================  ================  ================
+
+``mbist`` reads the same within 4 ps (boundary hold +10.8 ps at SS and +4.5 ps at FF with
+the new views). The check failed on the writer's views as it must, and fails on the
+new views too, on the clock pin's two differences above and on the top's own hold at
+``u_regs/access_low[0]/SI`` (+4.2 ps at FF), whose cause was not traced. Until the
+clock pin is modelled, hold across the boundary is judged flat (``make
+own-flat-timing``). Flat timing reads each partition's SPEF with its coupling
+capacitances grounded: read with ``-path`` as it was, the SPEF lost those at the
+nodes of the partition's ports (``stat_drop_channel[1]`` kept 1.22 of its 4.14 fF and
+read its arrival 8.8 ps early at SS), so flat timing of runs before this change is
+itself off at such pins.
 
 The top's test-mode Liberty was first written with the generated clocks of the flat
 timing on the open gates. Run on top-11's routed database (with top-11's parasitics
@@ -335,7 +444,8 @@ the kit at that corner and the SRAMs' typical view.
   gate's output times the registers behind it (as ``scripts/handoff_check_timing.tcl``
   does).
 * Flat: both netlists, the partition's in its four places with
-  ``read_spef -path u_laneL`` of its own SPEF, as ``scripts/flat_timing.tcl`` does.
+  ``read_spef -path u_laneL`` of its own SPEF, read after the top's and with its
+  coupling capacitances grounded, as ``scripts/flat_timing.tcl`` does.
   The SRAM wrappers have the same module names in both netlists, so the
   partition's copies must be renamed before linking. Only flat timing sees hold
   and skew across the partition boundary in the scan modes.
@@ -381,12 +491,12 @@ For integration:
   164.160 um right of x = 145.044 um), so the block's own wires keep the M2 and M3
   spacing to the notch edge; shapes of the neighbour in the notch may come up to the
   edge. The LEF obstructs the whole L, the strips included.
-* The partition's timing views read hold across its boundary 12.3 ps better than flat
-  timing does (21.6 against 9.3 ps in ``func`` at FF in runs signoff-05 and
-  signoff-06), within the read-back's 20 ps. Each view is written in a session with
-  its own corner alone, from constraints without driving cells or loads; where the
-  remaining difference comes from has not been traced. Time the chip's paths into the
-  partitions flat, or keep that margin.
+* The partition's timing views carry the derates and the early arrival of every arc
+  and match the partition's netlist within 0.8 ps, but at the top they read hold
+  across the boundary up to 12.6 ps better than flat timing (SS, ``scan_out``), because
+  the clock pin's capacitance is lumped and its falling edge has its own slew (see
+  Read-backs). Time the chip's paths into and out of the partitions flat, or keep that
+  margin.
 * The SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
 
 ``make handoff`` on run signoff-06's final databases wrote every view and passed every

@@ -1,6 +1,6 @@
 # flat timing of wfc_top with the partition's netlist in its four places, run as: sta -no_init -exit scripts/flat_timing.tcl
 # inputs by environment: FLAT_TOP_NETLIST, FLAT_LANE_NETLIST, and FLAT_TOP_PARASITICS and FLAT_LANE_PARASITICS, each a folder of SS.spef and FF.spef
-# (signoff's parasitics folder of a level's run)
+# (signoff's parasitics folder of a level's run), and FLAT_JOBS, the sessions run at a time (4 unless given)
 
 set out build/scripts/flat_timing
 set modes {func shift capture mbist}
@@ -61,7 +61,18 @@ if {![info exists ::env(FLAT_SESSION)]} {
     puts -nonewline $channel $text
     close $channel
 
-    # one session for each mode and corner, four at a time
+    # the partition's SPEF with its coupling capacitances grounded, since a SPEF read with -path loses those
+    # at the nodes of its ports (flow/common/spef_ground.tcl)
+    if {$lane_parasitics ne ""} {
+        source [file join [file dirname [info script]] .. flow common spef_ground.tcl]
+        foreach corner $corners {
+            set name [dict get $::spef_names $corner]
+            ground_coupling $lane_parasitics/$name.spef $out/lane_$name.spef
+        }
+    }
+
+    # one session for each mode and corner, four at a time unless FLAT_JOBS says otherwise
+    set jobs [setting FLAT_JOBS 4]
     set sessions {}
     foreach corner $corners {
         foreach mode $modes {
@@ -71,7 +82,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
     set results {}
     while {[llength $sessions]} {
         set running {}
-        foreach {mode corner} [lrange $sessions 0 7] {
+        foreach {mode corner} [lrange $sessions 0 [expr {2 * $jobs - 1}]] {
             set ::env(FLAT_SESSION) 1
             set ::env(FLAT_MODE) $mode
             set ::env(FLAT_CORNER) $corner
@@ -79,7 +90,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
             set log $out/$mode.$corner.log
             lappend running $mode $corner $log [open "|timeout 1800 sta -no_init -no_splash -threads 1 -exit [info script] >& $log" w]
         }
-        set sessions [lrange $sessions 8 end]
+        set sessions [lrange $sessions [expr {2 * $jobs}] end]
         foreach {mode corner log channel} $running {
             catch {close $channel}
             set channel [open $log]
@@ -175,7 +186,7 @@ if {$top_parasitics ne ""} {
 }
 if {$lane_parasitics ne ""} {
     foreach instance $lane_instances {
-        read_spef -path $instance $lane_parasitics/[dict get $::spef_names $corner].spef
+        read_spef -path $instance $out/lane_[dict get $::spef_names $corner].spef
     }
 }
 if {$top_parasitics ne "" && $lane_parasitics ne ""} {
@@ -260,6 +271,18 @@ if {[llength $crossing]} {
     puts "worst boundary hold: [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
     report_checks -path_delay min -through [get_pins [lmap instance $lane_instances {string cat $instance/*}]] \
         -group_path_count 5 -format end > $out/$mode.$corner.boundary.rpt
+}
+
+# Setup and hold across each partition pin and over the top's own endpoints in the modes that the partition's
+# views cover, which the hand-off check holds the views to (scripts/boundary_slack.tcl)
+if {$mode in {func mbist}} {
+    source [file join [file dirname [info script]] boundary_slack.tcl]
+    set channel [open $out/$mode.$corner.slacks.txt w]
+    dict for {pin figures} [boundary_slacks $lane_instances] {
+        puts $channel "PIN $pin $figures"
+    }
+    puts $channel "TOP [top_slacks $lane_instances]"
+    close $channel
 }
 
 puts "FLAT $mode $corner $setup $hold $skew $boundary $tree $sinks $nets [list $wires]"

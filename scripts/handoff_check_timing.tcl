@@ -4,14 +4,15 @@
 # FLAT_DIR, the folder of the flat timing of both levels (scripts/flat_timing.tcl), which is only read
 #
 # The top is timed with the partition's hand-off Liberty in place of its netlist, and in the modes that the
-# partition's view covers (func, mbist) its figures are held to those of the flat timing.
+# partition's view covers (func, mbist) its figures across the partition boundary and at its own endpoints are
+# held to those of the flat timing, at most 2 ps better.
 
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set folder $::env(HANDOFF_DIR)
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
-set tolerance 20.0
+set tolerance 2.0
 set failures {}
 
 proc quietly {script} {
@@ -118,65 +119,113 @@ if {$level ne "wfc_top"} {
     exit 0
 }
 
-# Hold of the paths into and out of the partitions, which end or start at the partition's model. Each
-# search is read before the next one, which frees the paths of the one before.
-set boundary none
-foreach {option pins} [list \
-    -through [get_pins [lmap instance $lane_instances {string cat $instance/*}]] \
-    -to [get_pins -filter "direction == input" [lmap instance $lane_instances {string cat $instance/*}]]] {
-    set path [lindex [find_timing_paths -path_delay min $option $pins -group_path_count 1] 0]
-    if {$path eq ""} {
-        continue
-    }
-    set slack [format %.1f [get_property $path slack]]
-    if {$boundary eq "none" || $slack < $boundary} {
-        set boundary $slack
-        set worst "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
-    }
-}
-if {$boundary ne "none"} {
-    puts "worst boundary hold: $worst"
-}
-puts "HANDOFF $level $mode $corner setup $setup hold $hold boundary $boundary"
-
-# The flat figures of the same mode and corner, as the flat timing last wrote them. Their date is shown
-# and not judged, since the flow dates its kept databases anew before each stage.
-if {$mode in {func mbist}} {
-    set flat $::env(FLAT_DIR)/$mode.[dict get {SS slow FF fast} $corner].log
-    if {![file isfile $flat]} {
-        lappend failures "no flat timing $flat"
-    } else {
-        puts "flat figures of [clock format [file mtime $flat] -format {%Y-%m-%d %H:%M}] in $flat"
-        set channel [open $flat]
-        set found [regexp -line -inline {^FLAT .*$} [read $channel]]
-        close $channel
-        if {[llength $found] != 1} {
-            lappend failures "$flat has no figures"
-        } else {
-            lassign [lrange [lindex $found 0] 3 end] flat_setup flat_hold skew flat_boundary
-            puts [format "%-8s %-3s %10s %10s %10s" $mode $corner setup hold boundary]
-            puts [format "%-12s %10s %10s %10s" "flat" $flat_setup $flat_hold $flat_boundary]
-            puts [format "%-12s %10s %10s %10s" "abstract" $setup $hold $boundary]
-            # the flat timing sees the partitions' own paths too, so its worst slack may be lower
-            if {$setup < $flat_setup - $tolerance} {
-                lappend failures "setup $setup ps with the partition's view, $flat_setup ps flat"
-            }
-            if {$hold < $flat_hold - $tolerance} {
-                lappend failures "hold $hold ps with the partition's view, $flat_hold ps flat"
-            }
-            if {$boundary eq "none" || $flat_boundary eq "none"} {
-                lappend failures "boundary hold $boundary with the partition's view, $flat_boundary flat"
-            } elseif {abs($boundary - $flat_boundary) > $tolerance} {
-                lappend failures "boundary hold $boundary ps with the partition's view, $flat_boundary ps flat"
-            }
+# Setup and hold across every partition pin and over the top's own endpoints, read as the flat timing reads
+# them (scripts/boundary_slack.tcl), so that the partitions' own paths, which only the flat timing sees, stay
+# out of the comparison
+source [file join [file dirname [info script]] boundary_slack.tcl]
+set boundary [boundary_slacks $lane_instances]
+set top [top_slacks $lane_instances]
+set worst_boundary {none none}
+dict for {pin figures} $boundary {
+    foreach index {0 1} {
+        set value [lindex $figures $index]
+        set known [lindex $worst_boundary $index]
+        if {$value ne "none" && ($known eq "none" || $value < $known)} {
+            lset worst_boundary $index $value
         }
     }
-} else {
+}
+puts "HANDOFF $level $mode $corner setup $setup hold $hold top [join $top /] boundary [join $worst_boundary /]"
+
+# Each figure with the views may be at most tolerance above the flat one. The flat figures are those that the
+# flat timing last wrote; their date is shown and not judged, since the flow dates its kept databases anew
+# before each stage.
+if {$mode ni {func mbist}} {
     puts "$mode: not held to the flat timing, since the partition's view is of the functional mode"
+} else {
+    set flat_file $::env(FLAT_DIR)/$mode.[dict get {SS slow FF fast} $corner].slacks.txt
+    set flat_boundary {}
+    set flat_top {}
+    if {![file isfile $flat_file]} {
+        lappend failures "no flat timing $flat_file"
+    } else {
+        puts "flat figures of [clock format [file mtime $flat_file] -format {%Y-%m-%d %H:%M}] in $flat_file"
+        set channel [open $flat_file]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^PIN (\S+) (\S+) (\S+)$} $line -> pin flat_setup flat_hold]} {
+                dict set flat_boundary $pin [list $flat_setup $flat_hold]
+            } elseif {[regexp {^TOP (\S+) (\S+)$} $line -> flat_setup flat_hold]} {
+                set flat_top [list $flat_setup $flat_hold]
+            } elseif {$line ne ""} {
+                lappend failures "unread line in $flat_file: $line"
+            }
+        }
+        close $channel
+        if {![llength $flat_top] || ![dict size $flat_boundary]} {
+            lappend failures "$flat_file holds no figures"
+        }
+    }
+
+    set compared [dict create setup {} hold {}]
+    set report [open $folder/reports/$level.$mode.$corner.boundary.txt w]
+    puts $report [format "%-30s %10s %10s %10s %10s" pin "setup" "flat" "hold" "flat"]
+    dict for {pin figures} $boundary {
+        if {![dict exists $flat_boundary $pin]} {
+            lappend failures "$pin missing from the flat figures"
+            continue
+        }
+        set flat_figures [dict get $flat_boundary $pin]
+        puts $report [format "%-30s %10s %10s %10s %10s" $pin [lindex $figures 0] [lindex $flat_figures 0] \
+            [lindex $figures 1] [lindex $flat_figures 1]]
+        foreach check {setup hold} view $figures flat $flat_figures {
+            if {$view eq "none" && $flat eq "none"} {
+                continue
+            }
+            if {$view eq "none" || $flat eq "none"} {
+                lappend failures "$check at $pin: $view with the views, $flat flat"
+                continue
+            }
+            dict lappend compared $check [list [expr {$view - $flat}] $pin $view $flat]
+        }
+    }
+    close $report
+    foreach pin [dict keys $flat_boundary] {
+        if {![dict exists $boundary $pin]} {
+            lappend failures "$pin missing with the views"
+        }
+    }
+
+    puts [format "%-8s %-5s %6s %10s %10s %10s  %s" $mode $corner pins views flat difference pin]
+    foreach check {setup hold} {
+        set sorted [lsort -real -index 0 [dict get $compared $check]]
+        if {![llength $sorted]} {
+            lappend failures "no boundary $check figure compared"
+            continue
+        }
+        lassign [lindex $sorted end] difference pin view flat
+        puts [format "%-14s %6d %10.1f %10.1f %10.1f  %s (most optimistic)" "boundary $check" [llength $sorted] \
+            $view $flat $difference $pin]
+        lassign [lindex $sorted 0] low_difference low_pin low_view low_flat
+        puts [format "%-14s %6s %10.1f %10.1f %10.1f  %s (most pessimistic)" "" "" $low_view $low_flat \
+            $low_difference $low_pin]
+        if {$difference > $tolerance} {
+            lappend failures "boundary $check at $pin [format %.1f $view] ps with the views, [format %.1f $flat] ps flat"
+        }
+    }
+    foreach check {setup hold} view $top flat $flat_top {
+        if {$view eq "none" || $flat eq "none" || $flat eq ""} {
+            lappend failures "top $check $view with the views, $flat flat"
+            continue
+        }
+        puts [format "%-14s %6s %10.1f %10.1f %10.1f" "top $check" "" $view $flat [expr {$view - $flat}]]
+        if {$view - $flat > $tolerance} {
+            lappend failures "top $check $view ps with the views, $flat ps flat"
+        }
+    }
 }
 
 if {[llength $failures]} {
-    puts "handoff_check_timing: FAIL $level $mode $corner: [join $failures {; }]"
+    puts "handoff_check_timing: FAIL $level $mode $corner: [join [lrange $failures 0 5] {; }]"
     exit 1
 }
 puts "handoff_check_timing: PASS $level $mode $corner"

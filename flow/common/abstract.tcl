@@ -9,7 +9,10 @@ if {[info exists ::env(VIEW_CLOCK_SLEW)]} {
     set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports clk]
 }
 set view wfc_lane_$::env(WFC_VIEW)
-write_timing_model -library_name $view $::env(VIEWS_DIR)/$view.lib
+set model $::env(VIEWS_DIR)/${view}_model.lib
+set view_file $::env(VIEWS_DIR)/$view.lib
+write_timing_model -library_name $view $model
+source flow/common/view_arcs.tcl
 
 if {$::env(WFC_VIEW) eq "slow"} {
     set lef $::env(VIEWS_DIR)/wfc_lane.lef

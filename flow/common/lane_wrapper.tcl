@@ -1,0 +1,99 @@
+# A wrapper around one wfc_lane (instance u_lane) with the partition's ports, for sta sessions that time the
+# partition's netlist and its view in the same surroundings (flow/common/view_tables.tcl,
+# scripts/lane_view_timing.tcl). The wrapper's nets get a SPEF of their own, read before the partition's
+# SPEF, so that the partition's port nets join them as in the flat timing of the top. A SPEF read with -path
+# alone leaves the partition's port nets without their wires, and set_load on a port whose net has
+# parasitics counts only where it exceeds the net's own capacitance.
+
+# {direction range name ...} of the ports of wfc_lane in a netlist
+proc lane_ports {netlist} {
+    set channel [open $netlist]
+    set text [read $channel]
+    close $channel
+    set start [string first "module wfc_lane" $text]
+    if {$start < 0} {
+        error "lane_wrapper: no module wfc_lane in $netlist"
+    }
+    set header [string range $text $start [string first "endmodule" $text $start]]
+    set ports {}
+    foreach {line direction range name} [regexp -all -inline -line \
+                                              {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^\s;]+)\s*;} $header] {
+        lappend ports $direction [string trim $range] $name
+    }
+    return $ports
+}
+
+# {direction bit ...} for every bit of the ports
+proc lane_bits {ports} {
+    set bits {}
+    foreach {direction range name} $ports {
+        if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend bits $direction "$name\[$bit\]"
+            }
+        } else {
+            lappend bits $direction $name
+        }
+    }
+    return $bits
+}
+
+proc write_lane_wrapper {file ports} {
+    set channel [open $file w]
+    puts $channel "module lane_wrapper ([join [lmap {direction range name} $ports {set name}] {, }]);"
+    foreach {direction range name} $ports {
+        puts $channel "  $direction $range $name;"
+    }
+    puts $channel "  wfc_lane u_lane ([join [lmap {direction range name} $ports {string cat .$name ( $name )}] {, }]);"
+    puts $channel "endmodule"
+    close $channel
+}
+
+# each wrapper net a resistor of 1 ohm from the port to the partition's pin, with the load in fF that loads
+# gives its bit (0 for the others) at the port
+proc write_lane_wrapper_spef {file bits loads} {
+    set channel [open $file w]
+    puts $channel "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"lane_wrapper\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\""
+    puts $channel "*DESIGN_FLOW \"\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]"
+    puts $channel "*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
+    foreach {direction bit} $bits {
+        set load [expr {[dict exists $loads $bit] ? [dict get $loads $bit] : 0.0}]
+        set code [string toupper [string index $direction 0]]
+        puts $channel "*D_NET $bit $load\n*CONN\n*P $bit $code\n*I u_lane:$bit $code"
+        puts $channel "*CAP\n1 $bit $load\n*RES\n1 $bit u_lane:$bit 0.001\n*END\n"
+    }
+    close $channel
+}
+
+# the kit's libraries of one corner (SS, TT or FF) and the partition's SRAM
+proc read_lane_libraries {corner} {
+    set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    foreach vt {LVT RVT SLVT} {
+        foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                          OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                          SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+            read_liberty $library/asap7sc7p5t_$file
+        }
+    }
+    read_liberty $library/fakeram_256x64.lib
+}
+
+# the clock, case analysis and derates of the partition's functional constraints, every port timed against
+# the clock's edge, and with drivers a BUFx4 at each input
+proc constrain_lane_wrapper {clock_slew {drivers 1}} {
+    create_clock -name clk -period 941 [get_ports clk]
+    set_input_transition $clock_slew [get_ports clk]
+    set_propagated_clock [all_clocks]
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late -cell_delay 1.05
+    set_timing_derate -early -net_delay 0.95
+    set_timing_derate -late -net_delay 1.05
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+    if {$drivers} {
+        set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    }
+    set_input_delay 0 -clock clk [all_inputs -no_clocks]
+    set_output_delay 0 -clock clk [all_outputs]
+}

@@ -1,0 +1,251 @@
+# Tables of a routed partition's timing view over the load at each output and the slew at each input, measured
+# on its netlist and SPEF, run as: sta -no_init -exit flow/common/view_tables.tcl
+# inputs by environment: VIEW_FILE (the view that view_arcs.tcl wrote, changed in place), VIEW_CORNER (SS, TT
+# or FF), VIEW_CLOCK_SLEW, VIEW_NETLIST, VIEW_SPEF
+#
+# The writer's clock to output table adds the driver's own delay for the load, as if the partition's wire to
+# the port were lumped at the driver, and its setup and hold arcs are single values for the slew that the SDC's
+# driver gives the port. At SS with 10 fF, bist_done (1.37 kohm to its port) read its late arrival 5.2 ps
+# early, and at the top, whose long net gives cfg_umax[5] of every partition a slow edge, the partition's
+# first buffer there takes about 110 ps more than the view allowed for. Each output's tables therefore take
+# the arrivals and slews measured with each load of the table beyond the pin's own, and each input's setup and
+# hold arcs become tables over the slew at the pin, all in a wrapper of the netlist (lane_wrapper.tcl).
+
+source [file join [file dirname [info script]] lane_wrapper.tcl]
+source [file join [file dirname [info script]] spef_ground.tcl]
+source [file join [file dirname [info script]] view_measure.tcl]
+
+set view_file $::env(VIEW_FILE)
+set top_derates {late 1.05 early 0.95}
+set slews {5 10 20 40 80 160 320}
+set folder [file rootname $view_file]_tables
+file mkdir $folder
+
+ground_coupling $::env(VIEW_SPEF) $folder/lane.spef
+read_lane_libraries $::env(VIEW_CORNER)
+read_verilog $::env(VIEW_NETLIST)
+set ports [lane_ports $::env(VIEW_NETLIST)]
+set bits [lane_bits $ports]
+write_lane_wrapper $folder/wrapper.v $ports
+read_verilog $folder/wrapper.v
+link_design lane_wrapper
+constrain_lane_wrapper $::env(VIEW_CLOCK_SLEW) 0
+
+# the view's outputs with their own capacitance and load axis
+set channel [open $view_file]
+set lines [split [read $channel] \n]
+close $channel
+set outputs {}
+set pin ""
+set group ""
+set direction ""
+foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> group pin]} {
+        set direction ""
+    }
+    regexp {^\s*direction : (\S+);} $line -> direction
+    if {$group ne "pin" || $direction ne "output"} {
+        continue
+    }
+    if {[regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> capacitance]} {
+        dict set outputs $pin capacitance $capacitance
+    }
+    if {[regexp {^\s*index_1\("([^"]*)"\);} $line -> axis]} {
+        dict set outputs $pin axis [lmap value [split $axis ,] {string trim $value}]
+    }
+}
+dict for {pin figures} $outputs {
+    if {![dict exists $figures axis]} {
+        error "view_tables: $pin has no table over its load"
+    }
+}
+
+# Outputs: load point "own" is the pin's own capacitance (no load at the port), the others the table's loads
+# beyond it.
+set sta_crpr_enabled 0
+set measured {}
+set points [list own]
+set longest [tcl::mathfunc::max {*}[lmap {pin figures} $outputs {llength [dict get $figures axis]}]]
+for {set index 0} {$index < $longest} {incr index} {
+    lappend points $index
+}
+foreach point $points {
+    set loads {}
+    dict for {pin figures} $outputs {
+        if {$point eq "own"} {
+            dict set loads $pin 0.0
+        } else {
+            set load [lindex [dict get $figures axis] $point]
+            if {$load ne "" && $load > [dict get $figures capacitance]} {
+                dict set loads $pin [expr {$load - [dict get $figures capacitance]}]
+            }
+        }
+    }
+    write_lane_wrapper_spef $folder/wrapper.spef $bits $loads
+    read_spef $folder/wrapper.spef
+    read_spef -path u_lane $folder/lane.spef
+    sta::worst_slack_cmd max
+    foreach pin [dict keys $loads] {
+        dict set measured $pin $point [output_arrivals [get_ports $pin]]
+    }
+}
+file delete $folder/lane.spef
+
+# Inputs: the margins from the port, driven by an ideal edge of each slew, and last with the driver of the
+# flow's session (BUFx4), from the port's first load, which view_arcs.tcl measured too.
+set inputs [all_inputs -no_clocks]
+set margins {}
+foreach slew $slews {
+    set_input_transition $slew $inputs
+    foreach port $inputs {
+        dict set margins [get_full_name $port] $slew [input_margins $port]
+    }
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+foreach port $inputs {
+    dict set margins [get_full_name $port] own [input_margins $port]
+}
+
+set sta_crpr_enabled 1
+
+proc measured_figure {figures key} {
+    if {![dict exists $figures {*}$key]} {
+        error "view_tables: no figure for $key in the wrapper"
+    }
+    return [dict get $figures {*}$key]
+}
+
+# An output's table at each load beyond the pin's own from the wrapper, and below it shifted to the wrapper's
+# figure at the pin's own load.
+proc loaded_values {pin side clock_edge table values} {
+    if {[regexp {^cell_(rise|fall)$} $table -> edge]} {
+        set key $side,$edge,$clock_edge
+        set scale [expr {1.0 / [dict get $::top_derates $side]}]
+    } else {
+        regexp {^(rise|fall)_transition$} $table -> edge
+        set key slew,$side,$edge
+        set scale 1.0
+    }
+    set axis [dict get $::outputs $pin axis]
+    set own [dict get $::outputs $pin capacitance]
+    set own_value [expr {[measured_figure [dict get $::measured $pin] [list own $key]] * $scale}]
+    set view_value [table_value $axis $values $own]
+    if {[string match cell_* $table]} {
+        lappend ::agreement [list [expr {$own_value - $view_value}] "$side $table at $pin"]
+    }
+    set loaded {}
+    set index 0
+    foreach load $axis value $values {
+        if {$load > $own} {
+            set bound [expr {[measured_figure [dict get $::measured $pin] [list $index $key]] * $scale}]
+        } else {
+            set bound [expr {$value - $view_value + $own_value}]
+        }
+        lappend loaded $bound
+        lappend ::changes output [expr {$bound - $value}] "$pin $side $table $load fF"
+        incr index
+    }
+    return $loaded
+}
+
+# an input's setup or hold table over the slew at the pin
+proc slew_values {pin kind clock_edge edge value} {
+    set own [measured_figure [dict get $::margins $pin] [list own $kind,$edge,$clock_edge port]]
+    lappend ::agreement [list [expr {$own - $value}] "$kind $edge at $pin"]
+    set bounded {}
+    foreach slew $::slews {
+        set bound [measured_figure [dict get $::margins $pin] [list $slew $kind,$edge,$clock_edge writer]]
+        lappend bounded $bound
+        lappend ::changes input [expr {$bound - $value}] "$pin $kind $edge $slew ps"
+    }
+    return $bounded
+}
+
+set changes {}
+set agreement {}
+set written {}
+set pin ""
+set group {}
+set template "lu_table_template(view_check_slew) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join [lmap slew $slews {format %.5f $slew}] {, }]\");\n  \}"
+set templated 0
+foreach line $lines {
+    if {[llength $group]} {
+        lappend group $line
+        if {$line ne "      \}"} {
+            continue
+        }
+        set text [join $group \n]
+        if {[regexp {timing_type : (rising|falling)_edge;} $text -> clock_edge]} {
+            set side [expr {[string match {*sdf_cond : "early";*} $text] ? "early" : "late"}]
+            set clock_edge [expr {$clock_edge eq "rising" ? "^" : "v"}]
+            set table ""
+            foreach line $group {
+                if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+                } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+                    set values [lmap value [split $values ,] {string trim $value}]
+                    set values [loaded_values $pin $side $clock_edge $table $values]
+                    set line $head[join [lmap value $values {format %.5f $value}] ,]$tail
+                    set table ""
+                }
+                lappend written $line
+            }
+        } elseif {[regexp {timing_type : (setup|hold)_(rising|falling);} $text -> kind clock_edge]} {
+            set clock_edge [expr {$clock_edge eq "rising" ? "^" : "v"}]
+            set edge ""
+            foreach line $group {
+                if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+                    set line "$indent${edge}_constraint(view_check_slew) \{"
+                } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent value]} {
+                    lappend written "${indent}index_1(\"[join [lmap slew $slews {format %.5f $slew}] {, }]\");"
+                    set values [slew_values $pin $kind $clock_edge $edge [string trim $value]]
+                    set line "${indent}values(\"[join [lmap value $values {format %.5f $value}] ,]\");"
+                    set edge ""
+                }
+                lappend written $line
+            }
+        } else {
+            lappend written {*}$group
+        }
+        set group {}
+        continue
+    }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {$line eq "      timing() \{"} {
+        set group [list $line]
+        continue
+    }
+    if {!$templated && [regexp {^\s*(type|cell)\s*\(} $line]} {
+        lappend written "  $template"
+        set templated 1
+    }
+    lappend written $line
+}
+if {!$templated} {
+    error "view_tables: no place for the slew template in $view_file"
+}
+
+set by_kind {}
+foreach {kind change where} $changes {
+    dict lappend by_kind $kind [list $change $where]
+}
+foreach kind {output input} {
+    if {![dict exists $by_kind $kind]} {
+        error "view_tables: no $kind table changed in $view_file"
+    }
+    set sorted [lsort -real -index 0 [dict get $by_kind $kind]]
+    puts [format "view_tables: %-6s %5d values changed by %7.1f (%s) to %7.1f ps (%s)" $kind [llength $sorted] \
+        {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+}
+
+# The wrapper's figures at the pin's own load and with the flow's input driver are held to the view's, which
+# view_arcs.tcl measured in the flow's own session.
+set agreement [lsort -real -index 0 $agreement]
+puts [format "view_tables: with the flow's own load and driver the wrapper reads %.2f (%s) to %.2f ps (%s) against the view" \
+    {*}[lindex $agreement 0] {*}[lindex $agreement end]]
+if {abs([lindex $agreement 0 0]) > 1.0 || abs([lindex $agreement end 0]) > 1.0} {
+    error "view_tables: the wrapper and the view differ by more than 1 ps"
+}
+
+set channel [open $view_file w]
+puts -nonewline $channel [join $written \n]
+close $channel

@@ -1,0 +1,70 @@
+# Slack across the partition boundary and at the top's own endpoints, for sta sessions of the top that hold the
+# partitions either as netlists (scripts/flat_timing.tcl) or as their timing views
+# (scripts/handoff_check_timing.tcl), so that both read the same paths.
+#
+#   boundary_slacks INSTANCES   {pin {setup hold}} for every pin of the partitions that a constrained path
+#                               passes, the clock aside
+#   top_slacks INSTANCES        {setup hold}, the worst over the endpoints outside the partitions
+# A figure is "none" where no constrained path passes.
+
+# The worst setup and hold path through a partition pin: a pin of a view is a leaf pin, whose inputs end
+# their paths there, a pin of a netlist is hierarchical and lies on the paths. Vertex slacks are not used,
+# since OpenSTA gives a hold slack at a pin that is not a path's own (59.2 ps at u_lane2/bist_done at FF,
+# where the worst path through it has 36.0 ps).
+proc pin_slacks {pin} {
+    set option -through
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        set option -to
+    }
+    set figures {}
+    foreach side {max min} {
+        set path_end [lindex [find_timing_paths $option $pin -path_delay $side] 0]
+        if {$path_end eq ""} {
+            lappend figures none
+        } else {
+            lappend figures [format %.1f [get_property $path_end slack]]
+        }
+    }
+    return $figures
+}
+
+proc boundary_slacks {instances} {
+    set found {}
+    foreach instance $instances {
+        foreach pin [get_pins $instance/*] {
+            if {[get_property $pin direction] ni {input output} || [get_full_name $pin] eq "$instance/clk"} {
+                continue
+            }
+            set figures [pin_slacks $pin]
+            if {$figures ne {none none}} {
+                dict set found [get_full_name $pin] $figures
+            }
+        }
+    }
+    return $found
+}
+
+proc top_slacks {instances} {
+    set ends {}
+    foreach pin [all_registers -data_pins] {
+        if {[lindex [split [get_full_name $pin] /] 0] ni $instances} {
+            lappend ends $pin
+        }
+    }
+    foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*"] {
+        lappend ends {*}[get_pins -of_objects $cell -filter "direction == input"]
+    }
+    lappend ends {*}[all_outputs]
+    set worst {}
+    foreach side {max min} {
+        set slack none
+        foreach path_end [find_timing_paths -to $ends -path_delay $side -group_path_count 1] {
+            set value [get_property $path_end slack]
+            if {[string is double -strict $value] && ($slack eq "none" || $value < $slack)} {
+                set slack [format %.1f $value]
+            }
+        }
+        lappend worst $slack
+    }
+    return $worst
+}
