@@ -10,7 +10,7 @@ seekable block index, and holds the register port, the IEEE 1149.1 TAP and the
 memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 4.25 GS/s, with eleven SRAMs.
 
-![wfc_top, final layout of run signoff-06 (clean-checkout make signoff of commit b2b2eee), drawn by scripts/layout_image.tcl as make images does; the picture is byte for byte the one of run signoff-05](doc/images/wfc_top_final.png)
+![wfc_top, final layout of run signoff-07 (clean-checkout make signoff of commit a96e65f, release 1.1), drawn by make images](doc/images/wfc_top_final.png)
 
 ## Status
 
@@ -21,52 +21,74 @@ run stand open (below), so the top's `signoff run` gives SIGNOFF OPEN and its `s
 run --release` SIGNOFF FAIL.
 
 A release is the design, constraints and flow of one commit, built and checked by
-one `make signoff` run, and is known by that commit and run in the table below. No
-tag marks it. **Release 1.0** is commit b2b2eee with run signoff-06, and it is
-released not signed off. The partition passes sign-off with the release bars, and the
-top fails them only on its two pending rows, its mutants (25 of 30 against a bar of
-26) and the DRC deck's 1,185 markers at the partitions' SRAMs, which the deck reads
-without the SRAMs' pins (a `tool:` row).
+one `make signoff` run from a clean clone, and is known by that commit and run in the
+table below. No tag marks it. Both releases are released not signed off: the partition
+passes sign-off with the release bars, and the top fails them only on its two pending
+rows, its mutants (25 of 30 against a bar of 26) and the DRC deck's 1,185 markers at the
+partitions' SRAMs, which the deck reads without the SRAMs' pins (a `tool:` row).
 
 | Version | Commit of design and flow | Run | `wfc_lane` | `wfc_top` |
 |---|---|---|---|---|
 | 1.0 | b2b2eee | signoff-06 | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN, and SIGNOFF FAIL with `--release` on its two pending rows (mutants, DRC) |
+| 1.1 | cb8d88a (run from a96e65f, which adds a record) | signoff-07 | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN, and SIGNOFF FAIL with `--release` on its two pending rows (mutants, DRC) |
 
-The figures of this README come from run signoff-06 (`runs/signoff-06.rst`), a
-`make signoff THREADS=14` of commit b2b2eee in a clean clone with an empty `build/`,
-which built both levels from synthesis, ECO stages included, in 5 hours 9 minutes (13:01 to 18:10). The
-commits after b2b2eee change only the README, `doc/`, `runs/` and `signoff/pending`.
+Release 1.1 changes the top's flow and not its function. The floorplan keeps the last
+routing track along the notch's inner edges free, so the main detailed routing ends
+with no marker (after 19 passes; release 1.0 left two after 24). The ECO times its repair
+on the routed top's own extraction, which equals sign-off's net for net, with margins
+of 15 ps for setup and 2 ps for hold in place of 10 and 15 ps on the global-route
+estimate, so it puts in no hold buffer where release 1.0's put in 1,700, and each ECO
+routing runs once (release 1.0's needed three starts). The top's cell area fell from
+4,932.6 to 4,759.0 um2, power from 141.51 to 141.47 mW, and the slack that release 1.0
+kept over zero went with the buffers (hold +2.7 ps at FF in every mode, setup +11.6 ps
+at SS). `runs/signoff-07.rst` has the table of both releases, and `doc/physical.rst`
+(Routed top) the extraction's comparison with sign-off's and the margins.
+
+The figures of this README come from run signoff-07 (`runs/signoff-07.rst`), a
+`make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit a96e65f in a
+clean clone with an empty `build/`, which built both levels from synthesis, ECO stages
+included, and ran both sign-offs and the own checks in 1 hour 25 minutes (02:35 to
+04:01). The commits after a96e65f change the partition's timing views and their
+read-backs (below), `doc/`, `runs/` and the README; the views were not part of that run.
 
 The partition `wfc_lane` is signed off: its `signoff run` in that run gave SIGNOFF PASS
 with the locked limits (28 checks passed, its figures recorded), and `signoff run
---release` on the same database gave SIGNOFF PASS (29 checks), as in run signoff-03.
+--release` on the same database gave SIGNOFF PASS (29 checks), as in runs signoff-03
+and signoff-06.
 
-The top `wfc_top` is not signed off. In run signoff-06:
+The top `wfc_top` is not signed off. In run signoff-07:
 
 * the top's `signoff run` gave SIGNOFF OPEN with 27 checks passed (lock, placement,
   size, structure, design, grid, equivalence, bench, parasitics, electrical, slack,
   corners, crossings, macros, gate simulation, coverage, power, constrained, clocks,
   exceptions, SDC, LVS, routing, RTL, IR drop, levels and goals), its figures written to
   `runs/signoff.csv` (record), and only mutants and DRC open under their pending rows;
-  slack passes every endpoint in every mode (setup +15.9 ps at SS, hold +9.2 ps at FF),
+  slack passes every endpoint in every mode (setup +11.6 ps at SS, hold +2.7 ps at FF),
   routing has no marker, open or short, and IR drop is 1.63% on VSS and 1.05% on VDD;
+  `signoff run --release` gave SIGNOFF FAIL with 28 checks passed (record 18 of 18) and
+  only mutants and DRC failed, as in release 1.0;
 * the own checks pass: the chain descriptions, scan shift through all 33 chains, the
   TAP, March C- BIST clean and with a fault in each of the eleven SRAMs, the four-state
-  reset run, flat timing of both levels in every mode at SS and FF (setup +15.9 ps,
-  hold +5.6 ps, skew across the hierarchy 90.4 ps at SS and 73.5 ps at FF, hold across
-  the partition boundaries +9.3 ps), the targets that `signoff` does not measure, and
-  the DRC stand-in with the SRAM pins drawn;
-* `make signoff` summed up `signoff: 17 passed, 1 failed`, the one failed row being the top's `signoff run`, since
-  only SIGNOFF PASS counts.
+  reset run, flat timing of both levels in every mode at SS and FF (setup +11.6 ps,
+  hold +1.2 ps, skew across the hierarchy 94.3 ps at SS and 71.4 ps at FF, hold across
+  the partition boundaries +1.2 ps at FF), the targets that `signoff` does not measure,
+  and the DRC stand-in with the SRAM pins drawn;
+* `make signoff` summed up `signoff: 17 passed, 1 failed`, the one failed row being the
+  top's `signoff run`, since only SIGNOFF PASS counts.
 
-`make handoff` on the run's final databases wrote every view of both levels and passed
-every read-back: the GDS, both LEFs (the top's with its L outline and notch), both
-netlists, 15 Liberty files, and the timing of the partition's four sessions and the
-top's six against flat timing. The partition's views read hold across its boundary
-21.6 ps at FF in `func` where flat timing reads 9.3 ps (12.3 ps optimistic, within the
-read-back's 20 ps; `doc/integration.rst`).
+`make handoff` of the release commit wrote every view and passed every read-back but
+two: with the model writer's views of the partition, the top read hold across the
+partition boundary at SS 21.9 ps (`func`) and 22.3 ps (`mbist`) better than flat timing,
+over the 20 ps that the read-back then allowed, and 14.0 ps better at FF. The views are
+rewritten since commit e805eb6 (`doc/integration.rst`, Partition timing views): every
+arc of the partition's views lies within 0.8 ps of its netlist, and the read-back now
+allows 2 ps at each partition pin. Read back against release 1.1's databases, the
+rewritten views pass the partition's read-back and still fail the top's: up to 12.7 ps
+(SS) and 4.9 ps (FF) optimistic for hold and 12.1 ps for setup at single pins, all of
+them pins with hundreds of picoseconds of slack, and the top's worst hold 1.5 ps
+optimistic (`runs/signoff-07.rst`).
 
-What stays open, each in `signoff/pending` with its figures:
+What stays open, each in `signoff/pending` with its figures where `signoff` judges it:
 
 * the top's mutants: 25 of 30 caught against a bar of 26, the same five survivors in
   every run since signoff-03, none of which changes a port in a reachable state; three
@@ -74,35 +96,37 @@ What stays open, each in `signoff/pending` with its figures:
   signoff refuses) did not close it;
 * the top's DRC, a `tool:` row: the deck draws the kit SRAMs inside the partitions
   without their pins, and reads the partition's via stacks onto their supply bars as
-  1,185 markers of M4.W.3, again in run signoff-06 with signoff 1.6d; the stand-in
+  1,185 markers of M4.W.3, again in run signoff-07 with signoff 1.6d; the stand-in
   `scripts/drc_sram_pins.sh` finds none with the pins drawn;
+* the partition views' read-back at the top (an own check of `make handoff`, not of
+  `signoff`): the views stay optimistic at the boundary, from the lumped clock pin and
+  the falling edge's slew, so hold across the boundary is judged by flat timing.
 
-The figures below come from run signoff-06 where the source names it, and otherwise
-from the earlier runs named: signoff-03 (commit d27d90c), lane-13 to lane-15 and top-10,
-built from commit 55e8c4a (top) and 7e583bc (partition), and top-11 (commit 3832a68).
+The figures below come from run signoff-07 where the source names it, and otherwise
+from the earlier runs named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
-| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps (lane-13: +95.3 ps) | runs/signoff-06, full `signoff run` and `--release` (signoff-03 the same) |
-| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-06, full `signoff run` and `--release` (signoff-03 the same) |
-| Setup, `wfc_top`, routed | no negative slack | +15.9 ps in `func` and `mbist` at SS, every net extracted; flat timing of both levels +15.9 ps | runs/signoff-06, full `signoff run` and `scripts/flat_timing.tcl` |
-| Hold, `wfc_top`, routed | no negative slack | +9.2 ps at FF in every mode (signoff-04: -0.3 ps at `scan_in[29]`); flat timing of both levels +5.6 ps at FF, +9.3 ps across the partition boundaries | runs/signoff-06, full `signoff run` and `scripts/flat_timing.tcl` |
-| Partition utilisation | 54% | 53.40% routed | runs/signoff-06, `make own-targets` |
-| Channel between partitions | at most 12 um | 10.82 um | runs/signoff-06, `make own-targets` |
-| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 9.7% (`wfc_top`), 15.8% over the chip, final databases with filler cells | runs/signoff-06, `make own-targets` |
-| Cells, `wfc_lane` | planned 25,000, at most 1.5 times | 24,100 synthesised (`TAPS` = 6) | runs/signoff-06, `signoff run` |
-| Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/signoff-06, `signoff run` |
-| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/signoff-06 (goals) |
+| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps | runs/signoff-07, full `signoff run` and `--release` (signoff-03 and -06 the same) |
+| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-07, full `signoff run` and `--release` |
+| Setup, `wfc_top`, routed | no negative slack | +11.6 ps in `func` and `mbist` at SS, every net extracted; flat timing of both levels +11.6 ps | runs/signoff-07, full `signoff run` and `scripts/flat_timing.tcl` |
+| Hold, `wfc_top`, routed | no negative slack | +2.7 ps at FF in every mode; flat timing of both levels +1.2 ps at FF, across the partition boundaries | runs/signoff-07, full `signoff run` and `scripts/flat_timing.tcl` |
+| Partition utilisation | 54% | 53.40% routed | runs/signoff-07, `make own-targets` |
+| Channel between partitions | at most 12 um | 10.82 um | runs/signoff-07, `make own-targets` |
+| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.0% (`wfc_top`), 15.9% over the chip, final databases with filler cells | runs/signoff-07, `make own-targets` |
+| Cells, `wfc_lane` | planned 25,000, at most 1.5 times | 24,100 synthesised (`TAPS` = 6) | runs/signoff-07, `signoff run` |
+| Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/signoff-07, `signoff run` |
+| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/signoff-07 (goals) |
 | Coverage | 90% of lines and branches | passes at both levels | `.ci/run` |
-| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-06, full `signoff run` (the same in signoff-03 and signoff-05) |
-| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 90.4 ps at SS and 73.5 ps at FF in every mode | runs/signoff-06 (`scripts/flat_timing.tcl`) |
-| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top on VSS and 1.05% on VDD; 1.89% of both levels against 2.4% | runs/signoff-06 (`ir`, `make own-targets`) |
-| Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um (partition) and 20.09 um (top) | runs/signoff-06 (`make own-targets`; the top's own stitches from top-10) |
-| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: routing passes (no marker, no open, no short) and LVS passes; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above; the stand-in passes) (open) | runs/signoff-06 |
-| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/signoff-06 (signoff-03 and signoff-05 the same) |
+| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-07, full `signoff run` (the same since signoff-03) |
+| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 94.3 ps at SS and 71.4 ps at FF in every mode | runs/signoff-07 (`scripts/flat_timing.tcl`) |
+| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top on VSS and 1.05% on VDD; 1.89% of both levels against 2.4% | runs/signoff-07 (`ir`, `make own-targets`) |
+| Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um | runs/signoff-07 (`make own-targets`) |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: routing passes (no marker, no open, no short) and LVS passes; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above; the stand-in passes) (open) | runs/signoff-07 |
+| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/signoff-07 |
 
-![wfc_top, static drop on VSS in run top-09 (top-10 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
+![wfc_top, static drop on VSS in run top-09 (run signoff-07 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
 
 All SRAM timing rests on the kit's typical-only views, so every figure that
 involves an SRAM (slack on SRAM paths, power, IR drop) is an estimate.
@@ -174,7 +198,9 @@ routing at eight threads (run signoff-04), and one of 12b2e72 in 19.4 minutes (1
 beside the partition's and the top's sign-off at eight cores each (run signoff-05), and
 one of b2b2eee in 17.9 minutes (1,076 s) beside the partition's build at fourteen
 threads (run signoff-06), and one of 4579da0 in 22.9 minutes (1,372 s) beside the top's
-`signoff run --release` at twelve cores.
+`signoff run --release` at twelve cores. On the machine of run top-12, a clean clone of
+a96e65f passed in 5.8 minutes (350 s) beside the partition's build at twelve threads,
+and one of e805eb6 in 7.2 minutes (432 s) beside the top's ECO of run signoff-07.
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`, `eco-fix-top`), each from the stage whose inputs changed, and stops at a
@@ -191,7 +217,10 @@ minutes, the top's build 3 hours 44 minutes, of which detailed routing 104 and t
 ECO 75, the top's sign-off 70, the own checks after it 15), and run signoff-06 5 hours
 9 minutes at `THREADS=14 SIGNOFF_JOBS=10` (the partition's build 51 minutes, the top's
 3 hours 16 minutes, of which the ECO and its hold and notch fix 2 hours 5, the top's
-sign-off 45 minutes, the own checks after it 13). `SIGNOFF_FLAGS=--record` makes both
+sign-off 45 minutes, the own checks after it 13). On a faster machine run signoff-07
+took 1 hour 25 minutes at `THREADS=12 SIGNOFF_JOBS=12` (the partition's build 17.5
+minutes, the top's 50, of which the two ECO stages 24, the top's sign-off 13 minutes, the
+own checks after it 6). `SIGNOFF_FLAGS=--record` makes both
 sign-off runs write their figures to `runs/signoff.csv`, to be committed.
 
 ## Building
@@ -200,11 +229,10 @@ sign-off runs write their figures to `runs/signoff.csv`, to be committed.
 `make final-lane` (the partition from synthesis to its final database, GDS, chain
 description and views), `make eco-lane` (a slew ECO on the routed partition, then
 fill, report and GDS again), `make final-top` (the top, with the partition's views,
-to its final database and GDS), `make eco-top` (slew, setup and hold repair on the
-routed top, one session a mode, and its routing in sessions of its own), `make eco-fix-top`
-(delay buffers before the endpoints whose hold the top's own extraction reads under 12 ps
-from a port or 5 ps elsewhere, keep-out strips on the last track along the notch's edges, and
-the routing of what changed) and `make bump-sources` (the bump feed points that the top's
+to its final database and GDS), `make eco-top` (slew, setup and hold repair of the
+routed top in `func`, timed on its own extraction, and its routing in sessions of its own),
+`make eco-fix-top` (delay buffers before the endpoints whose hold the new extraction reads
+under 8 ps from a port or 2 ps elsewhere in any mode, and the routing of what changed) and `make bump-sources` (the bump feed points that the top's
 signoff configuration includes). Each stage
 saves its database and starts again from the stage whose inputs changed in content
 (a digest of each stage's inputs is kept beside its first result), and a stage that
