@@ -80,6 +80,11 @@ abstract-lane: place-lane
 # 31 to 33 and 24 to 25 at the four pins after the top's clock stage (placement parasitics, clock stage of run
 # top-10 on the placement of top-09).
 VIEW_CLOCK_SLEWS := 47 32 24
+# The top's lane clock gate, which drives each partition's clock pin, and the slew at its clock input (ps) at SS,
+# TT and FF: 13.8 ps (u_lane1, u_lane2) to 114 ps (u_lane0) at SS and 7.2 to 98 ps at FF in the top of release
+# 1.1 (run signoff-07); TT lies between.
+VIEW_CLOCK_DRIVER := ICGx4_ASAP7_75t_L
+VIEW_GATE_SLEWS := 14 10 7
 
 # One corner per session, since a session with several corners gives every view the slow clock-to-output. Each
 # session rewrites the model writer's arcs with the derates and adds an early clock-to-output arc
@@ -96,6 +101,7 @@ $(VIEWS)/wfc_lane.lef: $(if $(wildcard $(LANE)/final.odb),$(LANE)/final.odb,$(LA
 	$(if $(wildcard $(LANE)/final.odb),for view in slow:SS:1 typical:TT:2 fast:FF:3; do \
 		set -- $$(echo $$view | tr : ' '); \
 		VIEW_FILE=$(VIEWS)/wfc_lane_$$1.lib VIEW_CORNER=$$2 VIEW_CLOCK_SLEW=$$(echo $(VIEW_CLOCK_SLEWS) | cut -d' ' -f$$3) \
+			VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) VIEW_GATE_SLEW=$$(echo $(VIEW_GATE_SLEWS) | cut -d' ' -f$$3) \
 			VIEW_NETLIST=$(LANE_RESULTS)/6_final.v VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
 			sta -no_init -no_splash -threads 1 -exit flow/common/view_tables.tcl > $(VIEWS)/view_tables_$$1.log 2>&1 \
 			|| { tail -3 $(VIEWS)/view_tables_$$1.log; exit 1; }; \

@@ -100,9 +100,11 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 
 HANDOFF_TOP_TIMING := func:SS func:FF mbist:SS mbist:FF shift:SS capture:FF
 HANDOFF_LANE_TIMING := func:SS shift:FF capture:SS mbist:FF
-# the partition's views against its netlist, each corner at the clock slew that the view was written with
-HANDOFF_LANE_VIEWS := SS:$(word 1,$(VIEW_CLOCK_SLEWS)) FF:$(word 3,$(VIEW_CLOCK_SLEWS))
-handoff_lane_view = VIEW_CORNER=$(word 1,$(subst :, ,$(1))) VIEW_CLOCK_SLEW=$(word 2,$(subst :, ,$(1))) VIEW_LOAD=10 \
+# the partition's views against its netlist, each corner with the clock gate and the gate's input slew that the
+# view was written with
+HANDOFF_LANE_VIEWS := SS:$(word 1,$(VIEW_GATE_SLEWS)) FF:$(word 3,$(VIEW_GATE_SLEWS))
+handoff_lane_view = VIEW_CORNER=$(word 1,$(subst :, ,$(1))) VIEW_GATE_SLEW=$(word 2,$(subst :, ,$(1))) VIEW_LOAD=10 \
+	VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) \
 	VIEW_LIB=$(HANDOFF)/lib/wfc_lane_$(word 1,$(subst :, ,$(1))).lib VIEW_NETLIST=$(HANDOFF)/verilog/wfc_lane.v \
 	VIEW_SPEF=$(HANDOFF)/spef/wfc_lane_$(word 1,$(subst :, ,$(1))).spef \
 	VIEW_REPORT=$(HANDOFF)/reports/lane_view_$(word 1,$(subst :, ,$(1))).txt \

@@ -126,13 +126,24 @@ views are written in two steps:
   SPEF in a wrapper (``flow/common/lane_wrapper.tcl``), whose own SPEF puts each load of
   the table at an output, while each input is driven by an ideal edge of each slew. It
   writes the arrivals and slews at the outputs into their tables and the margins into
-  tables over the slew at the pin (template ``view_check_slew``). With the load and the
-  driver of the writer's session, the wrapper reads every arc within 0.02 ps of the
-  first step.
+  tables over the slew at the pin (template ``view_check_slew``, 5 to 640 ps). With the
+  load and the driver of the writer's session, the wrapper reads every arc within
+  0.02 ps of the first step.
+* The same script then models the clock pin as the top drives it, through the top's lane
+  clock gate (``VIEW_CLOCK_DRIVER``, ICGx4_ASAP7_75t_L, with an edge of
+  ``VIEW_GATE_SLEWS`` at its clock input: 14, 10 and 7 ps at SS, TT and FF). It times
+  the gate three ways in the same session: driving only a capacitance, for each of a
+  table of capacitances from 1 to 20 fF; driving the partition's clock pin with the
+  partition's netlist and SPEF behind it; and the ideal edge at the pin that the arcs
+  above count from. The pin's ``rise_capacitance`` and ``fall_capacitance`` become the
+  capacitances at which the lumped gate's late delay equals the wired gate's (the
+  effective capacitance), and every clock to output, setup and hold arc moves by the
+  difference, at the output of the partition's root clock buffer, between the wired gate
+  and the lumped gate followed by the ideal edge (``view_tables: clock`` lines).
 
 The views rest on the final database, the flow's own extraction of it, the ``func``
-constraints of the partition, the slew at ``clk`` given above, and the top's derates of
-0.95 and 1.05 on cell delays. Arcs whose paths pass an SRAM rest on its typical view
+constraints of the partition, the lane clock gate and its input slew given above, and
+the top's derates of 0.95 and 1.05 on cell delays. Arcs whose paths pass an SRAM rest on its typical view
 and are estimates.
 
 The writer's own models were optimistic at the partition boundary for five reasons:
@@ -174,16 +185,53 @@ early                 (blk_data[41])   (blk_data[16])
 ====================  ===============  ===============  =========  =========
 
 The most pessimistic arc of the new views reads 0.2 ps below the netlist at both
-corners. At the top, the views keep two known differences from flat timing, both at
-the clock pin. The view presents the pin's whole capacitance (12.6 fF) lumped, where
-flat timing sees the partition's clock wire behind its resistance, so the top's ICGx4
-lane gate reads 3.7 ps (FF) to 5.3 ps (SS) slower with the views. The arcs are written
-for one clock slew, the rising edge's, while the gate's falling edge is faster (35
-against 47 ps at SS), so the clock to output arcs of the falling edge (``scan_out``,
-behind the lockup latches) read up to about 6 ps late at SS. Both make the views
-optimistic for hold at the outputs and for setup at the inputs (table below).
+corners.
+
+At the top, the views as first rewritten (commit e805eb6) kept two differences from
+flat timing at the clock pin. The view presented the pin's whole capacitance (12.6 fF)
+lumped, where flat timing sees the partition's clock wire behind its resistance: the
+clock port net runs to the partition's root buffer with 14.7 ps of delay at SS, and the
+edge's slew grows from 51 to 66 ps on the way. The top's ICGx4 lane gates therefore read
+3.9 to 4.5 ps (FF) and 5.1 to 5.6 ps (SS) slower with the views than in flat timing. And
+the arcs counted from an ideal edge of one slew, the rising edge's, for both edges. The
+clock pin model above removes both. On release 1.1's databases (run signoff-07) its
+effective capacitance is 8.63 fF for a rise and 7.60 fF for a fall at SS (12.64 fF
+lumped), 7.00 and 6.16 fF at TT, and 5.88 and 5.23 fF at FF; the arcs move by -1.4 to
+-1.0 ps for the rising edge and -4.7 to -4.4 ps for the falling edge at SS, and by -0.5
+to +0.9 ps at FF. The lane gates' arrivals with the views then lie within 0.5 ps of
+flat timing's at both corners.
+
+A top session with the views also differs from flat timing in its port budgets. The
+SDC counts every port's delay from the register clock pin nearest the clock's mean
+arrival (``at_mean_arrival`` of ``signoff``'s ``sdc.tcl``), over the registers that the
+session holds: flat timing holds the partitions' registers, a session with their views
+does not. On release 1.1's databases the flat session counts from
+``u_lane2/u_packer/align_code[0]`` (322.0 ps late at SS) and the view session from
+``u_bist_ctrl/top_fail_addr[4]`` (316.5 ps), so a path from ``s_axis*`` or ``scan_in``
+into a partition starts 5.5 ps earlier with the views, and a path to ``scan_out`` is
+captured earlier. A chip team that times the top with the views reads its port budgets
+against a different pin than sign-off does. The read-back takes each path from or to a
+port at the flat timing's reference pin (below), so that it compares the views and not
+the budgets.
+
+Two differences remain, both where a port's wire inside the partition is long. The
+view presents an input's capacitance lumped at its pin, where flat timing sees the port
+wire behind its resistance, so the top's driver and wire read the edge later at the
+pin: ``rst_n``, driven by one INVx3 over 44.7 fF, arrives 2.5 ps later with the views
+than at the partition's input buffer in flat timing, and its hold reads up to 5.6 ps
+optimistic at SS. And an output's tables take its load lumped at the pin, where the
+top's long net degrades the edge further: ``bist_done`` of ``u_lane3`` (1.37 kohm of
+port wire, a BUFx2 behind it) reaches the top's AND5 with a falling slew of 176 ps in
+flat timing and a faster one with the view, whose AND5 then reads 12.6 ps earlier, so
+its setup reads 11.5 ps optimistic at FF. A residual of about 1 ps at every pin of the
+partition, which grows with the top's wire to the pin (``u_lane2`` and ``u_lane3``) and
+with the gate's input slew (99 to 114 ps at ``u_lane0`` and ``u_lane3``), remains at the
+clock pin. Modelling the port wires would need the partition's boundary parasitics
+stitched into the top's nets, with arcs that count from the first cell inside, which
+neither the views nor the top's flow do yet.
+
 Paths under ``set_max_delay -ignore_clock_latency`` keep the partition's clock
-insertion inside the arc, so the views are pessimistic on them by up to 194 ps
+insertion inside the arc, so the views are pessimistic on them by up to 193 ps
 (``bist_fail_addr*`` into the TAP's data registers at SS).
 
 The scan chain descriptions are written by ``make chains`` (Test chapter).
@@ -213,16 +261,20 @@ Liberty (OpenSTA)                        every model read, its pins equal to its
                                          stream timed to ``clk``
 Partition Liberty against its netlist    ``scripts/lane_view_timing.tcl`` at SS and FF: the partition's netlist
                                          with its SPEF, and its view, each in the same wrapper with 10 fF at each
-                                         output and a BUFx4 at each input, at the clock slew of the view; at every
-                                         port, the setup and hold slack of an input and the early and late
-                                         arrival of an output, for each edge, at most 2 ps better with the view
+                                         output, a BUFx4 at each input and the lane clock gate at the clock pin,
+                                         with the gate's input slew of the view; at every port, the setup and
+                                         hold slack of an input and the early and late arrival of an output, for
+                                         each edge, at most 2 ps better with the view
 Partition Liberty against flat timing    the top's netlist with the partition's views in ``func`` and ``mbist``
                                          at SS and FF, against flat timing of both netlists
                                          (``scripts/flat_timing.tcl``, ``make own-flat-timing``): at every pin of
                                          the four partitions the worst setup and hold slack of the paths through
                                          it, and the worst setup and hold over the top's own endpoints, each at
                                          most 2 ps better with the views. Both sides read these figures alike
-                                         (``scripts/boundary_slack.tcl``). The flat figures are those that the
+                                         (``scripts/boundary_slack.tcl``), with the kind of each worst path; the
+                                         views' slack of a path from or to a port is taken at the flat timing's
+                                         reference pin of the port budgets (the difference of the two pins'
+                                         early or late arrival, shown in the log). The flat figures are those that the
                                          flat timing last wrote into ``build/scripts/flat_timing``, and their
                                          date is shown with the result, so the comparison holds only after the
                                          flat timing has run on the same databases and constraints.
@@ -273,6 +325,40 @@ capacitances grounded: read with ``-path`` as it was, the SPEF lost those at the
 nodes of the partition's ports (``stat_drop_channel[1]`` kept 1.22 of its 4.14 fF and
 read its arrival 8.8 ps early at SS), so flat timing of runs before this change is
 itself off at such pins.
+
+With the clock pin model and the port budgets at the flat reference pin (run views-01,
+``runs/views-01.rst``), ``make handoff`` and ``make own-flat-timing`` were run on release 1.1's
+databases (run signoff-07, commit a96e65f, with ``signoff``'s SPEF of that run). The
+partition read-back passes at SS and FF, now with the lane gate in the wrapper: every
+arc within 0.7 ps (SS) and 0.3 ps (FF) of the netlist. With the same gate in the wrapper,
+the views of commit e805eb6 fail it by up to 10.4 ps (``scan_out[2]`` early, falling
+edge) and 7.3 ps (setup at ``bist_start``). The top's read-back fails in ``func`` and
+``mbist`` at both corners, the views' slack less the flat slack at the worst pin:
+
+=================  ================  ================  ================  ================
+Check              views of          views of          views, SS         views, FF
+                   e805eb6, SS       e805eb6, FF
+=================  ================  ================  ================  ================
+boundary setup     +12.1             +6.8              +3.3              +11.5
+                   (u_lane1/         (u_lane3/         (u_lane3/         (u_lane3/
+                   scan_in[0])       bist_done)        bist_done)        bist_done)
+boundary hold      +12.7             +3.9              +5.6              +3.5
+                   (u_lane3/         (u_lane0/stat_    (u_lane0/rst_n)   (u_lane3/rst_n)
+                   scan_out[2])      drop_channel[1])
+pins over 2 ps     not counted       not counted       38 setup,         13 setup,
+                                                       130 hold          70 hold
+top setup          0.0               -4.1              0.0               -4.1
+top hold           0.0               -0.6              0.0               -0.6
+verdict            FAIL              FAIL              FAIL              FAIL
+=================  ================  ================  ================  ================
+
+The views of e805eb6 were read there without the port budgets at the flat reference
+pin, which adds about 5 ps at the ports' pins; in ``mbist`` they read +4.9 ps of hold
+at FF (``u_lane1/scan_out[5]``). With the clock pin model, ``mbist`` reads within 0.1 ps
+of ``func``. The pins over 2 ps are the inputs' hold (``cfg_*``, ``rst_n``,
+``bist_start``, ``blk_ready``: 1.1 to 5.6 ps at SS) and a few outputs' setup, from the
+port wires and the clock pin's residual above. Until the port wires are modelled, hold
+and setup across the boundary are judged by flat timing (``make own-flat-timing``).
 
 The top's test-mode Liberty was first written with the generated clocks of the flat
 timing on the open gates. Run on top-11's routed database (with top-11's parasitics

@@ -2,30 +2,60 @@
 # partitions either as netlists (scripts/flat_timing.tcl) or as their timing views
 # (scripts/handoff_check_timing.tcl), so that both read the same paths.
 #
-#   boundary_slacks INSTANCES   {pin {setup hold}} for every pin of the partitions that a constrained path
-#                               passes, the clock aside
+#   boundary_slacks INSTANCES   {pin {setup hold setup_kind hold_kind}} for every pin of the partitions that a
+#                               constrained path passes, the clock aside
+#   port_references             the register clock pins that the SDC's port budgets count from
 #   top_slacks INSTANCES        {setup hold}, the worst over the endpoints outside the partitions
 # A figure is "none" where no constrained path passes.
 
 # The worst setup and hold path through a partition pin: a pin of a view is a leaf pin, whose inputs end
 # their paths there, a pin of a netlist is hierarchical and lies on the paths. Vertex slacks are not used,
 # since OpenSTA gives a hold slack at a pin that is not a path's own (59.2 ps at u_lane2/bist_done at FF,
-# where the worst path through it has 36.0 ps).
+# where the worst path through it has 36.0 ps). Each slack comes with the kind of its path: "in:CLOCK" where it
+# starts at an input port timed against CLOCK, "out:CLOCK" where it ends at an output port, else "reg".
 proc pin_slacks {pin} {
     set option -through
     if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
         set option -to
     }
     set figures {}
+    set kinds {}
     foreach side {max min} {
         set path_end [lindex [find_timing_paths $option $pin -path_delay $side] 0]
         if {$path_end eq ""} {
             lappend figures none
+            lappend kinds none
         } else {
             lappend figures [format %.1f [get_property $path_end slack]]
+            lappend kinds [path_kind $path_end]
         }
     }
-    return $figures
+    return [concat $figures $kinds]
+}
+
+proc path_kind {path_end} {
+    if {[get_property [get_property $path_end startpoint] is_port]} {
+        return in:[get_name [get_property $path_end startpoint_clock]]
+    }
+    if {[get_property [get_property $path_end endpoint] is_port]} {
+        return out:[get_name [get_property $path_end endpoint_clock]]
+    }
+    return reg
+}
+
+# The port budgets of the SDC count from the register clock pin nearest the mean arrival of each clock
+# (at_mean_arrival of signoff's sdc.tcl), over the registers that the session holds: flat timing holds the
+# partitions' registers, a session with their views does not, so the two choose different pins. {clock {pin
+# early late}} of the pins chosen, in ps, for the rising edge.
+proc port_references {} {
+    set found {}
+    foreach key [array names ::clock_arrival::chosen] {
+        set clock [lindex [split $key ,] 0]
+        set pin $::clock_arrival::chosen($key)
+        dict set found $clock [list [get_full_name $pin] [format %.2f [get_property $pin arrival_min_rise]] \
+                                   [format %.2f [get_property $pin arrival_max_rise]]]
+    }
+    return $found
 }
 
 proc boundary_slacks {instances} {
@@ -36,7 +66,7 @@ proc boundary_slacks {instances} {
                 continue
             }
             set figures [pin_slacks $pin]
-            if {$figures ne {none none}} {
+            if {[lrange $figures 0 1] ne {none none}} {
                 dict set found [get_full_name $pin] $figures
             }
         }

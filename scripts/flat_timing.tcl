@@ -282,6 +282,9 @@ if {$mode in {func mbist}} {
         puts $channel "PIN $pin $figures"
     }
     puts $channel "TOP [top_slacks $lane_instances]"
+    dict for {clock reference} [port_references] {
+        puts $channel "REF $clock [join $reference]"
+    }
     close $channel
 }
 

@@ -146,14 +146,17 @@ if {$mode ni {func mbist}} {
     set flat_file $::env(FLAT_DIR)/$mode.[dict get {SS slow FF fast} $corner].slacks.txt
     set flat_boundary {}
     set flat_top {}
+    set flat_references {}
     if {![file isfile $flat_file]} {
         lappend failures "no flat timing $flat_file"
     } else {
         puts "flat figures of [clock format [file mtime $flat_file] -format {%Y-%m-%d %H:%M}] in $flat_file"
         set channel [open $flat_file]
         foreach line [split [read $channel] \n] {
-            if {[regexp {^PIN (\S+) (\S+) (\S+)$} $line -> pin flat_setup flat_hold]} {
-                dict set flat_boundary $pin [list $flat_setup $flat_hold]
+            if {[regexp {^PIN (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> pin flat_setup flat_hold setup_kind hold_kind]} {
+                dict set flat_boundary $pin [list $flat_setup $flat_hold $setup_kind $hold_kind]
+            } elseif {[regexp {^REF (\S+) (\S+) (\S+) (\S+)$} $line -> clock reference early late]} {
+                dict set flat_references $clock [list $reference $early $late]
             } elseif {[regexp {^TOP (\S+) (\S+)$} $line -> flat_setup flat_hold]} {
                 set flat_top [list $flat_setup $flat_hold]
             } elseif {$line ne ""} {
@@ -166,27 +169,66 @@ if {$mode ni {func mbist}} {
         }
     }
 
+    # The port budgets count from the register nearest the clock's mean arrival, which with the views is one of
+    # the top's registers and in flat timing one of the partitions' (boundary_slack.tcl, port_references). A path
+    # from an input port starts later by the difference of the two pins' arrivals, and one to an output port is
+    # captured later by it, so the views' slack of such a path is taken at the flat timing's reference pin.
+    set references [port_references]
+    set shifts {}
+    dict for {clock reference} $references {
+        if {![dict exists $flat_references $clock]} {
+            lappend failures "no reference pin of $clock in $flat_file"
+            continue
+        }
+        lassign $reference view_pin view_early view_late
+        lassign [dict get $flat_references $clock] flat_pin flat_early flat_late
+        set early [expr {$flat_early - $view_early}]
+        set late [expr {$flat_late - $view_late}]
+        # setup and hold slack added to a path of each kind
+        dict set shifts in:$clock [list [expr {-$late}] $early]
+        dict set shifts out:$clock [list $early [expr {-$late}]]
+        puts [format "port budgets of %s: from %s (%.1f/%.1f ps) with the views, %s (%.1f/%.1f ps) flat" \
+            $clock $view_pin $view_early $view_late $flat_pin $flat_early $flat_late]
+    }
+    set shifted 0
+    set kinds_differ 0
+
     set compared [dict create setup {} hold {}]
     set report [open $folder/reports/$level.$mode.$corner.boundary.txt w]
-    puts $report [format "%-30s %10s %10s %10s %10s" pin "setup" "flat" "hold" "flat"]
+    puts $report [format "%-30s %10s %10s %-8s %10s %10s %-8s   (views at the flat reference pin)" pin "setup" "flat" kind "hold" "flat" kind]
     dict for {pin figures} $boundary {
         if {![dict exists $flat_boundary $pin]} {
             lappend failures "$pin missing from the flat figures"
             continue
         }
         set flat_figures [dict get $flat_boundary $pin]
-        puts $report [format "%-30s %10s %10s %10s %10s" $pin [lindex $figures 0] [lindex $flat_figures 0] \
-            [lindex $figures 1] [lindex $flat_figures 1]]
-        foreach check {setup hold} view $figures flat $flat_figures {
+        set line [list $pin]
+        foreach check {setup hold} view [lrange $figures 0 1] flat [lrange $flat_figures 0 1] \
+                kind [lrange $figures 2 3] flat_kind [lrange $flat_figures 2 3] index {0 1} {
             if {$view eq "none" && $flat eq "none"} {
+                lappend line none none none
                 continue
             }
+            if {$view ne "none" && $kind ne "reg"} {
+                if {![dict exists $shifts $kind]} {
+                    lappend failures "$check at $pin: no reference pin for a path of kind $kind"
+                    lappend line $view $flat $kind
+                    continue
+                }
+                set view [format %.1f [expr {$view + [lindex [dict get $shifts $kind] $index]}]]
+                incr shifted
+            }
+            if {$kind ne $flat_kind} {
+                incr kinds_differ
+            }
+            lappend line $view $flat $kind
             if {$view eq "none" || $flat eq "none"} {
                 lappend failures "$check at $pin: $view with the views, $flat flat"
                 continue
             }
             dict lappend compared $check [list [expr {$view - $flat}] $pin $view $flat]
         }
+        puts $report [format "%-30s %10s %10s %-8s %10s %10s %-8s" {*}$line]
     }
     close $report
     foreach pin [dict keys $flat_boundary] {
@@ -195,6 +237,7 @@ if {$mode ni {func mbist}} {
         }
     }
 
+    puts "$shifted figures of paths from or to ports taken at the flat timing's reference pin; $kinds_differ figures whose worst path is of another kind with the views than flat"
     puts [format "%-8s %-5s %6s %10s %10s %10s  %s" $mode $corner pins views flat difference pin]
     foreach check {setup hold} {
         set sorted [lsort -real -index 0 [dict get $compared $check]]

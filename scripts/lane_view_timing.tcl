@@ -1,8 +1,10 @@
 # times wfc_lane twice in the same wrapper, from its netlist and SPEF and from its Liberty view, and compares the
 # slack at every port, run as: sta -no_init -exit scripts/lane_view_timing.tcl
-# inputs by environment: VIEW_LIB, VIEW_NETLIST, VIEW_SPEF, VIEW_CORNER (SS, FF or TT), VIEW_CLOCK_SLEW (ps),
-# VIEW_REPORT (the table of every port), and VIEW_LOAD (fF on the wrapper's net at each port but the clock,
-# 2 unless given, which also slows the edge of the BUFx4 at each input)
+# inputs by environment: VIEW_LIB, VIEW_NETLIST, VIEW_SPEF, VIEW_CORNER (SS, FF or TT), VIEW_CLOCK_DRIVER and
+# VIEW_GATE_SLEW (the top's lane clock gate, which drives the clock pin in the wrapper, and the slew in ps at its
+# clock input, with which the view was written), VIEW_REPORT (the table of every port), and VIEW_LOAD (fF on
+# the wrapper's net at each port but the clock, 2 unless given, which also slows the edge of the BUFx4 at each
+# input)
 
 set corner $::env(VIEW_CORNER)
 set netlist $::env(VIEW_NETLIST)
@@ -21,7 +23,7 @@ if {![info exists ::env(VIEW_SIDE)]} {
     }
     file mkdir $folder
     set ports [lane_ports $netlist]
-    write_lane_wrapper $folder/wrapper.v $ports
+    write_lane_wrapper $folder/wrapper.v $ports $::env(VIEW_CLOCK_DRIVER)
     set bits [lane_bits $ports]
     set loads [dict create]
     foreach {direction bit} $bits {
@@ -29,7 +31,7 @@ if {![info exists ::env(VIEW_SIDE)]} {
             dict set loads $bit $load
         }
     }
-    write_lane_wrapper_spef $folder/wrapper.spef $bits $loads
+    write_lane_wrapper_spef $folder/wrapper.spef $bits $loads $::env(VIEW_CLOCK_DRIVER)
     source [file join [file dirname [info script]] .. flow common spef_ground.tcl]
     ground_coupling $::env(VIEW_SPEF) $folder/lane.spef
 
@@ -117,13 +119,13 @@ read_spef $folder/wrapper.spef
 if {$side eq "netlist"} {
     read_spef -path u_lane $folder/lane.spef
 }
-constrain_lane_wrapper $::env(VIEW_CLOCK_SLEW)
+constrain_lane_wrapper $::env(VIEW_GATE_SLEW)
 report_parasitic_annotation
 
 # ports held by case analysis, and inputs that reach no cell (s_axis_tdata[15:14] of the 14-bit samples), are
 # left out, since OpenSTA gives them a slack of 0
 set channel [open $folder/$side.slacks w]
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+foreach port [concat [lane_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in {test_mode scan_en}
         || ($side eq "netlist" && ![llength [get_pins -quiet -of_objects [get_nets -quiet u_lane/$name]]])} {

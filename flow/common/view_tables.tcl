@@ -1,7 +1,8 @@
 # Tables of a routed partition's timing view over the load at each output and the slew at each input, measured
 # on its netlist and SPEF, run as: sta -no_init -exit flow/common/view_tables.tcl
 # inputs by environment: VIEW_FILE (the view that view_arcs.tcl wrote, changed in place), VIEW_CORNER (SS, TT
-# or FF), VIEW_CLOCK_SLEW, VIEW_NETLIST, VIEW_SPEF
+# or FF), VIEW_CLOCK_SLEW, VIEW_NETLIST, VIEW_SPEF, and for the clock pin VIEW_CLOCK_DRIVER (the cell of the top's
+# lane clock gate) and VIEW_GATE_SLEW (ps at the gate's clock input)
 #
 # The writer's clock to output table adds the driver's own delay for the load, as if the partition's wire to
 # the port were lumped at the driver, and its setup and hold arcs are single values for the slew that the SDC's
@@ -17,7 +18,9 @@ source [file join [file dirname [info script]] view_measure.tcl]
 
 set view_file $::env(VIEW_FILE)
 set top_derates {late 1.05 early 0.95}
-set slews {5 10 20 40 80 160 320}
+# the slews at an input: the top's long nets give cfg_umax and rst_n edges of 250 to 430 ps at SS, and a hold arc
+# taken linearly between 160 and 320 ps read rst_n 5.6 ps optimistic there
+set slews {5 10 20 40 80 120 160 240 320 480 640}
 set folder [file rootname $view_file]_tables
 file mkdir $folder
 
@@ -89,7 +92,6 @@ foreach point $points {
         dict set measured $pin $point [output_arrivals [get_ports $pin]]
     }
 }
-file delete $folder/lane.spef
 
 # Inputs: the margins from the port, driven by an ideal edge of each slew, and last with the driver of the
 # flow's session (BUFx4), from the port's first load, which view_arcs.tcl measured too.
@@ -104,6 +106,127 @@ foreach slew $slews {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 foreach port $inputs {
     dict set margins [get_full_name $port] own [input_margins $port]
+}
+
+
+# The clock pin as the top drives it. The arcs above count from an ideal edge at the clock pin, and the top
+# would present the pin's whole capacitance to its lane clock gate, lumped. The partition's clock port net runs
+# far to its root buffer (14.7 ps and a slew from 51 to 66 ps at SS), so the gate sees less than the whole
+# capacitance behind the wire's resistance, and the root buffer a slower edge than the ideal one: the top's gate
+# read 3.9 to 5.6 ps slower with the views than in flat timing. The gate (VIEW_CLOCK_DRIVER, with an edge of
+# VIEW_GATE_SLEW ps at its clock input) is therefore timed three ways:
+#   lumped  driving only a capacitance, for each capacitance of a table;
+#   wired   driving the partition's clock pin, the partition's netlist and SPEF behind it;
+# and the pin gets, for each edge, the capacitance at which the lumped gate's late delay equals the wired one's
+# (the effective capacitance), and every arc the difference, at the output of the root buffer, between the
+# wired gate and the lumped gate followed by the ideal edge of the arcs above.
+set driver $::env(VIEW_CLOCK_DRIVER)
+set gate_slew $::env(VIEW_GATE_SLEW)
+set sides {min max}
+
+# arrivals of each edge at a pin after the clock's edge, with the derates, in ps
+proc edge_arrivals {pin} {
+    set arrivals {}
+    foreach edge {rise fall} {
+        set edge_time [expr {[[sta::find_clock clk] time $edge] * 1e12}]
+        foreach side $::sides {
+            set arrival [get_property $pin arrival_${side}_$edge]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                error "view_tables: no $side arrival of a $edge at [get_full_name $pin]"
+            }
+            dict set arrivals $edge,$side [expr {$arrival - $edge_time}]
+        }
+    }
+    return $arrivals
+}
+
+set root_loads [get_pins -quiet -of_objects [get_nets u_lane/clk] -filter "direction == input"]
+if {[llength $root_loads] != 1} {
+    error "view_tables: the partition's clock port drives [llength $root_loads] pins, where one root buffer was expected"
+}
+set root [get_pins -of_objects [get_cells -of_objects $root_loads] -filter "direction == output"]
+if {[llength $root] != 1} {
+    error "view_tables: the root buffer [get_full_name [get_cells -of_objects $root_loads]] has [llength $root] outputs"
+}
+set root_name [get_full_name $root]
+sta::worst_slack_cmd max
+set ideal_root [edge_arrivals $root]
+
+# the lumped gate, one for each capacitance
+set capacitances {1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 18 20}
+set channel [open $folder/clock_loads.v w]
+set names [list clk clk_gate_enable]
+foreach capacitance $capacitances {
+    lappend names load_$capacitance
+}
+puts $channel "module clock_loads ([join $names {, }]);\n  input clk, clk_gate_enable;"
+foreach capacitance $capacitances {
+    puts $channel "  output load_$capacitance;"
+    puts $channel "  $driver u_load_$capacitance (.CLK(clk), .ENA(clk_gate_enable), .SE(1'b0), .GCLK(load_$capacitance));"
+}
+puts $channel "endmodule"
+close $channel
+read_verilog $folder/clock_loads.v
+link_design clock_loads
+constrain_clock $gate_slew
+foreach capacitance $capacitances {
+    set_load $capacitance [get_ports load_$capacitance]
+}
+sta::worst_slack_cmd max
+set lumped {}
+foreach capacitance $capacitances {
+    dict set lumped $capacitance [edge_arrivals [get_pins u_load_$capacitance/GCLK]]
+}
+
+# the wired gate
+write_lane_wrapper $folder/clock_wrapper.v $ports $driver
+write_lane_wrapper_spef $folder/clock_wrapper.spef $bits {} $driver
+read_verilog $::env(VIEW_NETLIST)
+read_verilog $folder/clock_wrapper.v
+link_design lane_wrapper
+read_spef $folder/clock_wrapper.spef
+read_spef -path u_lane $folder/lane.spef
+constrain_lane_wrapper $gate_slew
+sta::worst_slack_cmd max
+set wired_gate [edge_arrivals [get_pins u_clock_gate/GCLK]]
+set wired_root [edge_arrivals [get_pins $root_name]]
+file delete $folder/lane.spef
+
+# the lumped gate's delay at a capacitance, by linear interpolation in the table
+proc lumped_delay {key capacitance} {
+    set axis $::capacitances
+    set values [lmap load $axis {dict get $::lumped $load $key}]
+    return [table_value $axis $values $capacitance]
+}
+
+# the effective capacitance of each edge: the lumped late delay equals the wired one
+set pin_capacitance {}
+set clock_shift {}
+foreach edge {rise fall} mark {^ v} {
+    set target [dict get $wired_gate $edge,max]
+    set found ""
+    for {set index 0} {$index < [llength $capacitances] - 1} {incr index} {
+        set low [lindex $capacitances $index]
+        set high [lindex $capacitances [expr {$index + 1}]]
+        set low_delay [dict get $lumped $low $edge,max]
+        set high_delay [dict get $lumped $high $edge,max]
+        if {$target >= $low_delay && $target <= $high_delay} {
+            set found [expr {$low + ($target - $low_delay) * ($high - $low) / ($high_delay - $low_delay)}]
+            break
+        }
+    }
+    if {$found eq ""} {
+        error "view_tables: the wired gate's $edge delay of [format %.1f $target] ps lies outside the lumped table"
+    }
+    dict set pin_capacitance $edge $found
+    foreach side $sides {
+        set lumped_gate [lumped_delay $edge,$side $found]
+        set shift [expr {[dict get $wired_root $edge,$side] - $lumped_gate - [dict get $ideal_root $edge,$side]}]
+        dict set clock_shift $mark,$side $shift
+        puts [format "view_tables: clock %s %s: gate %.1f ps wired, %.1f lumped at %.2f fF; root %.1f ps wired, %.1f after the lumped gate and the ideal edge; arcs shifted by %+.1f ps" \
+            $edge $side [dict get $wired_gate $edge,$side] $lumped_gate $found [dict get $wired_root $edge,$side] \
+            [expr {$lumped_gate + [dict get $ideal_root $edge,$side]}] $shift]
+    }
 }
 
 set sta_crpr_enabled 1
@@ -141,6 +264,9 @@ proc loaded_values {pin side clock_edge table values} {
         } else {
             set bound [expr {$value - $view_value + $own_value}]
         }
+        if {[string match cell_* $table]} {
+            set bound [expr {$bound + [dict get $::clock_shift $clock_edge,[expr {$side eq "late" ? "max" : "min"}]] * $scale}]
+        }
         lappend loaded $bound
         lappend ::changes output [expr {$bound - $value}] "$pin $side $table $load fF"
         incr index
@@ -155,6 +281,11 @@ proc slew_values {pin kind clock_edge edge value} {
     set bounded {}
     foreach slew $::slews {
         set bound [measured_figure [dict get $::margins $pin] [list $slew $kind,$edge,$clock_edge writer]]
+        if {$kind eq "setup"} {
+            set bound [expr {$bound - [dict get $::clock_shift $clock_edge,min]}]
+        } else {
+            set bound [expr {$bound + [dict get $::clock_shift $clock_edge,max]}]
+        }
         lappend bounded $bound
         lappend ::changes input [expr {$bound - $value}] "$pin $kind $edge $slew ps"
     }
@@ -210,6 +341,16 @@ foreach line $lines {
         continue
     }
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {$pin eq "clk" && [regexp {^(\s*)capacitance : ([0-9.eE+-]+);$} $line -> indent lumped_capacitance]} {
+        set rise [dict get $pin_capacitance rise]
+        set fall [dict get $pin_capacitance fall]
+        lappend written [format "%scapacitance : %.4f;" $indent [expr {max($rise, $fall)}]]
+        lappend written [format "%srise_capacitance : %.4f;" $indent $rise]
+        set line [format "%sfall_capacitance : %.4f;" $indent $fall]
+        puts [format "view_tables: clock pin capacitance %.2f fF lumped, written as %.2f fF (rise) and %.2f fF (fall)" \
+            $lumped_capacitance $rise $fall]
+        set clock_written 1
+    }
     if {$line eq "      timing() \{"} {
         set group [list $line]
         continue
@@ -222,6 +363,9 @@ foreach line $lines {
 }
 if {!$templated} {
     error "view_tables: no place for the slew template in $view_file"
+}
+if {![info exists clock_written]} {
+    error "view_tables: no capacitance of the clock pin in $view_file"
 }
 
 set by_kind {}

@@ -49,7 +49,8 @@ The figures of this README come from run signoff-07 (`runs/signoff-07.rst`), a
 clean clone with an empty `build/`, which built both levels from synthesis, ECO stages
 included, and ran both sign-offs and the own checks in 1 hour 25 minutes (02:35 to
 04:01). The commits after a96e65f change the partition's timing views and their
-read-backs (below), `doc/`, `runs/` and the README; the views were not part of that run.
+read-backs (below), `doc/`, `runs/`, `signoff/pending` (a DRC retry) and the README; the
+rewritten views were not part of that run.
 
 The partition `wfc_lane` is signed off: its `signoff run` in that run gave SIGNOFF PASS
 with the locked limits (28 checks passed, its figures recorded), and `signoff run
@@ -82,11 +83,20 @@ partition boundary at SS 21.9 ps (`func`) and 22.3 ps (`mbist`) better than flat
 over the 20 ps that the read-back then allowed, and 14.0 ps better at FF. The views are
 rewritten since commit e805eb6 (`doc/integration.rst`, Partition timing views): every
 arc of the partition's views lies within 0.8 ps of its netlist, and the read-back now
-allows 2 ps at each partition pin. Read back against release 1.1's databases, the
-rewritten views pass the partition's read-back and still fail the top's: up to 12.7 ps
-(SS) and 4.9 ps (FF) optimistic for hold and 12.1 ps for setup at single pins, all of
-them pins with hundreds of picoseconds of slack, and the top's worst hold 1.5 ps
-optimistic (`runs/signoff-07.rst`).
+allows 2 ps at each partition pin. Since run views-01 (`runs/views-01.rst`) the views
+also model the clock pin as the top's lane clock gate drives it (an effective
+capacitance for each edge and the gate's own edge at the partition's root buffer), and
+the top's read-back takes paths from and to ports at the flat timing's reference pin of
+the port budgets. Read back against release 1.1's databases, these views pass the
+partition's read-back (every arc within 0.7 ps, with the lane gate in the wrapper) and
+still fail the top's, at fewer pins and by less: up to 5.6 ps (SS) and 3.5 ps (FF)
+optimistic for hold at `rst_n` and the other inputs with long port wires, and 3.3 ps
+(SS) and 11.5 ps (FF) for setup, the latter at one output (`u_lane3/bist_done`) with
+1.37 kohm of port wire into a long top net, all at pins with tens to hundreds of
+picoseconds of slack; the top's own worst setup and hold read no better with the views.
+The views of commit e805eb6 read up to 12.7 ps (SS) optimistic on the same databases.
+Release 1.1 itself was built with the model writer's views; no release has been built
+with the rewritten ones yet.
 
 What stays open, each in `signoff/pending` with its figures where `signoff` judges it:
 
@@ -99,8 +109,12 @@ What stays open, each in `signoff/pending` with its figures where `signoff` judg
   1,185 markers of M4.W.3, again in run signoff-07 with signoff 1.6d; the stand-in
   `scripts/drc_sram_pins.sh` finds none with the pins drawn;
 * the partition views' read-back at the top (an own check of `make handoff`, not of
-  `signoff`): the views stay optimistic at the boundary, from the lumped clock pin and
-  the falling edge's slew, so hold across the boundary is judged by flat timing.
+  `signoff`): two attempts (views measured arc by arc on the netlist, then the clock pin
+  modelled); on release 1.1's databases the worst pin reads 11.5 ps optimistic (one
+  output at FF) and the others at most 5.6 ps, against 12.7 ps after the first attempt,
+  over the 2 ps of the check; what remains comes from the
+  partition's port wires, which the views present lumped at their pins, so hold and
+  setup across the boundary are judged by flat timing (`doc/integration.rst`).
 
 The figures below come from run signoff-07 where the source names it, and otherwise
 from the earlier runs named.
