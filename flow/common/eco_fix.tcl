@@ -102,7 +102,9 @@ foreach line [read_lines $::env(FIX_LIST)] {
     if {![regexp {^(\S+)\s+([0-9]+)$} $line -> name count]} {
         error "eco_fix: unread line in $::env(FIX_LIST): $line"
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # one backslash before each bracket: with two, a partition's bus pin (u_lane0/s_axis_tdata[10], run
+    # signoff-08) matched nothing, while the top's own pins matched either way
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
     if {[llength $pin] != 1} {
         error "eco_fix: no single pin $name (from $::env(FIX_LIST))"
     }

@@ -94,14 +94,65 @@ proc write_lane_wrapper_spef {file bits loads {driver ""}} {
 # the kit's libraries of one corner (SS, TT or FF) and the partition's SRAM
 proc read_lane_libraries {corner} {
     set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set ::lane_library_files {}
     foreach vt {LVT RVT SLVT} {
         foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                           OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
                           SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
             read_liberty $library/asap7sc7p5t_$file
+            lappend ::lane_library_files $library/asap7sc7p5t_$file
         }
     }
     read_liberty $library/fakeram_256x64.lib
+    lappend ::lane_library_files $library/fakeram_256x64.lib
+}
+
+# {cell,pin {rise_min rise_max fall_min fall_max}} in fF of the input pins of the named cells, as the Liberty
+# files give them (rise_capacitance_range and fall_capacitance_range, else the single values)
+proc liberty_input_capacitances {files cells} {
+    set wanted [dict create]
+    foreach cell $cells {
+        dict set wanted $cell 1
+    }
+    set found {}
+    foreach file $files {
+        if {[string match *.gz $file]} {
+            set text [exec gzip -dc $file]
+        } else {
+            set channel [open $file]
+            set text [read $channel]
+            close $channel
+        }
+        set cell ""
+        set pin ""
+        foreach line [split $text \n] {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+                set cell [expr {[dict exists $wanted $name] ? $name : ""}]
+                set pin ""
+            } elseif {$cell eq ""} {
+                continue
+            } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+                set pin $name
+            } elseif {$pin ne "" && [regexp {^\s*(rise|fall)_capacitance_range\s*\(\s*([0-9.eE+-]+)\s*,\s*([0-9.eE+-]+)\s*\)} \
+                                         $line -> edge low high]} {
+                dict set found $cell,$pin $edge [list $low $high]
+            } elseif {$pin ne "" && [regexp {^\s*(rise_|fall_)?capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> edge value]} {
+                set edges [expr {$edge eq "" ? {rise fall} : [string trimright $edge _]}]
+                foreach edge $edges {
+                    if {![dict exists $found $cell,$pin $edge]} {
+                        dict set found $cell,$pin $edge [list $value $value]
+                    }
+                }
+            }
+        }
+    }
+    set capacitances {}
+    dict for {key edges} $found {
+        if {[dict exists $edges rise] && [dict exists $edges fall]} {
+            dict set capacitances $key [concat [dict get $edges rise] [dict get $edges fall]]
+        }
+    }
+    return $capacitances
 }
 
 # the clock at the port clk and the derates of the partition's functional constraints

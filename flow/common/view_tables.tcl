@@ -190,7 +190,63 @@ constrain_lane_wrapper $gate_slew
 sta::worst_slack_cmd max
 set wired_gate [edge_arrivals [get_pins u_clock_gate/GCLK]]
 set wired_root [edge_arrivals [get_pins $root_name]]
+
+# Input pins. The kit gives each cell's input a capacitance for each edge and a range for each, whose lower end
+# the early paths use, where the writer gives the view's pin one value, the upper end, with the port's wire.
+# rst_n, whose one net from an INVx3 reaches all four partitions, then read its hold 5.6 ps optimistic at SS,
+# since each pin's fall capacitance spans 0.81 to 1.12 fF. Each input pin gets the port wire's capacitance
+# (the partition's SPEF) plus its loads' capacitance for each edge, with their ranges.
+set wire_capacitance {}
+set channel [open $folder/lane.spef]
+set scale ""
+set net_total ""
+set section ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> amount unit]} {
+        set scale [expr {$amount * [dict get {PF 1000.0 FF 1.0} [string toupper $unit]]}]
+    } elseif {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> net_total]} {
+        set section ""
+    } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+    } elseif {$section eq "CONN" && [regexp {^\*P\s+(\S+)} $line -> port_name]} {
+        if {$scale eq ""} {
+            error "view_tables: no C_UNIT ahead of the nets in the partition's SPEF"
+        }
+        dict set wire_capacitance $port_name [expr {$net_total * $scale}]
+    }
+}
+close $channel
 file delete $folder/lane.spef
+set input_loads {}
+set load_cells {}
+foreach port [lane_inputs] {
+    set name [get_full_name $port]
+    set loads [get_pins -quiet -of_objects [get_nets -quiet u_lane/$name] -filter "direction == input"]
+    if {![llength $loads] || ![dict exists $wire_capacitance $name]} {
+        continue
+    }
+    foreach load $loads {
+        set cell [get_property [get_cells -of_objects $load] ref_name]
+        dict lappend input_loads $name [list $cell [get_property $load lib_pin_name]]
+        dict set load_cells $cell 1
+    }
+}
+set cell_capacitances [liberty_input_capacitances $::lane_library_files [dict keys $load_cells]]
+set pin_capacitances {}
+dict for {name loads} $input_loads {
+    set wire [dict get $wire_capacitance $name]
+    set sums [list $wire $wire $wire $wire]
+    foreach load $loads {
+        lassign $load cell pin
+        if {![dict exists $cell_capacitances $cell,$pin]} {
+            error "view_tables: no capacitance of $cell/$pin in the kit's Liberty"
+        }
+        set sums [lmap sum $sums value [dict get $cell_capacitances $cell,$pin] {expr {$sum + $value}}]
+    }
+    dict set pin_capacitances $name $sums
+}
+if {![dict size $pin_capacitances]} {
+    error "view_tables: no input pin's capacitance measured"
+}
 
 # the lumped gate's delay at a capacitance, by linear interpolation in the table
 proc lumped_delay {key capacitance} {
@@ -341,6 +397,18 @@ foreach line $lines {
         continue
     }
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*bus\("} $line]} {
+        set pin ""
+    }
+    if {[dict exists $pin_capacitances $pin] && [regexp {^(\s*)capacitance : ([0-9.eE+-]+);$} $line -> indent lumped_capacitance]} {
+        lassign [dict get $pin_capacitances $pin] rise_low rise_high fall_low fall_high
+        lappend written [format "%scapacitance : %.4f;" $indent [expr {max($rise_high, $fall_high)}]]
+        lappend written [format "%srise_capacitance : %.4f;" $indent $rise_high]
+        lappend written [format "%sfall_capacitance : %.4f;" $indent $fall_high]
+        lappend written [format "%srise_capacitance_range (%.4f, %.4f);" $indent $rise_low $rise_high]
+        set line [format "%sfall_capacitance_range (%.4f, %.4f);" $indent $fall_low $fall_high]
+        lappend input_written [list [expr {$lumped_capacitance - max($rise_high, $fall_high)}] $pin $lumped_capacitance $fall_low]
+    }
     if {$pin eq "clk" && [regexp {^(\s*)capacitance : ([0-9.eE+-]+);$} $line -> indent lumped_capacitance]} {
         set rise [dict get $pin_capacitance rise]
         set fall [dict get $pin_capacitance fall]
@@ -367,6 +435,12 @@ if {!$templated} {
 if {![info exists clock_written]} {
     error "view_tables: no capacitance of the clock pin in $view_file"
 }
+if {![info exists input_written] || [llength $input_written] != [dict size $pin_capacitances]} {
+    error "view_tables: [expr {[info exists input_written] ? [llength $input_written] : 0}] of [dict size $pin_capacitances] input pins' capacitances written in $view_file"
+}
+set input_written [lsort -real -index 0 $input_written]
+puts [format "view_tables: %d input pins' capacitance written for each edge with its range; the lumped value less the upper end from %.3f (%s) to %.3f fF (%s)" \
+    [llength $input_written] [lindex $input_written 0 0] [lindex $input_written 0 1] [lindex $input_written end 0] [lindex $input_written end 1]]
 
 set by_kind {}
 foreach {kind change where} $changes {
