@@ -86,11 +86,13 @@ VIEW_CLOCK_SLEWS := 47 32 24
 VIEW_CLOCK_DRIVER := ICGx4_ASAP7_75t_L
 VIEW_GATE_SLEWS := 14 10 7
 
-# One corner per session, since a session with several corners gives every view the slow clock-to-output. Each
+# One corner per session, since a session with several corners gives every view the slow clock-to-output (the
+# six table sessions run side by side, one thread each). Each
 # session rewrites the model writer's arcs with the derates and adds an early clock-to-output arc
 # (flow/common/view_arcs.tcl), and keeps the writer's own model as wfc_lane_CORNER_model.lib. The routed
 # partition's views then get tables over the load at each output and the slew at each input, measured on its
-# netlist (flow/common/view_tables.tcl).
+# netlist (flow/common/view_tables.tcl), and a second view of each corner, wfc_lane_CORNER_stitched.lib, counts its
+# data arcs from the first cell inside each port, for timing with the port wires stitched into the top's nets.
 $(VIEWS)/wfc_lane.lef: $(if $(wildcard $(LANE)/final.odb),$(LANE)/final.odb,$(LANE_RESULTS)/3_place.odb) constraints/wfc_lane/func.sdc \
 		flow/common/abstract.tcl flow/common/view_arcs.tcl flow/common/view_measure.tcl flow/common/view_tables.tcl \
 		flow/common/lane_wrapper.tcl flow/common/spef_ground.tcl
@@ -98,15 +100,24 @@ $(VIEWS)/wfc_lane.lef: $(if $(wildcard $(LANE)/final.odb),$(LANE)/final.odb,$(LA
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNER=WC WFC_VIEW=slow VIEW_CLOCK_SLEW=$(word 1,$(VIEW_CLOCK_SLEWS))
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNER=TC WFC_VIEW=typical VIEW_CLOCK_SLEW=$(word 2,$(VIEW_CLOCK_SLEWS))
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNER=BC WFC_VIEW=fast VIEW_CLOCK_SLEW=$(word 3,$(VIEW_CLOCK_SLEWS))
-	$(if $(wildcard $(LANE)/final.odb),for view in slow:SS:1 typical:TT:2 fast:FF:3; do \
+	$(if $(wildcard $(LANE)/final.odb),pids=; for view in slow:SS:1 typical:TT:2 fast:FF:3; do \
 		set -- $$(echo $$view | tr : ' '); \
-		VIEW_FILE=$(VIEWS)/wfc_lane_$$1.lib VIEW_CORNER=$$2 VIEW_CLOCK_SLEW=$$(echo $(VIEW_CLOCK_SLEWS) | cut -d' ' -f$$3) \
-			VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) VIEW_GATE_SLEW=$$(echo $(VIEW_GATE_SLEWS) | cut -d' ' -f$$3) \
-			VIEW_NETLIST=$(LANE_RESULTS)/6_final.v VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
-			sta -no_init -no_splash -threads 1 -exit flow/common/view_tables.tcl > $(VIEWS)/view_tables_$$1.log 2>&1 \
-			|| { tail -3 $(VIEWS)/view_tables_$$1.log; exit 1; }; \
-		grep '^view_tables:' $(VIEWS)/view_tables_$$1.log; \
-	done)
+		cp $(VIEWS)/wfc_lane_$$1.lib $(VIEWS)/wfc_lane_$$1_stitched.lib; \
+		for kind in lumped stitch; do \
+			file=$(VIEWS)/wfc_lane_$$1$$(test $$kind = stitch && echo _stitched).lib; \
+			VIEW_FILE=$$file VIEW_PORT_WIRES=$$kind VIEW_CORNER=$$2 VIEW_CLOCK_SLEW=$$(echo $(VIEW_CLOCK_SLEWS) | cut -d' ' -f$$3) \
+				VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) VIEW_GATE_SLEW=$$(echo $(VIEW_GATE_SLEWS) | cut -d' ' -f$$3) \
+				VIEW_NETLIST=$(LANE_RESULTS)/6_final.v VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
+				sta -no_init -no_splash -threads 1 -exit flow/common/view_tables.tcl > $${file%.lib}_tables.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for file in $(foreach view,slow typical fast,$(VIEWS)/wfc_lane_$(view) $(VIEWS)/wfc_lane_$(view)_stitched); do \
+		grep '^view_tables:' $${file}_tables.log; \
+		grep -q '^view_tables: with\|^view_tables: not compared' $${file}_tables.log || { tail -3 $${file}_tables.log; status=1; }; \
+	done; \
+	exit $$status)
 
 # the routed partition's mean clock insertion delay, which the top's clock stage adds at each partition's clock pin
 $(VIEWS)/wfc_lane_clock.txt: $(LANE)/final.odb constraints/wfc_lane/func.sdc flow/common/block_clock.tcl flow/common/setup.tcl

@@ -13,10 +13,11 @@ handoff_sta = sta -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_VIEWS := \
 	$(HANDOFF)/gds/wfc_lane.gds $(HANDOFF)/gds/wfc_top.gds \
 	$(HANDOFF)/lef/wfc_lane.lef $(HANDOFF)/lef/wfc_top.lef $(HANDOFF)/wfc_top_pins.rst \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/wfc_lane_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/wfc_lane_$(corner).lib $(HANDOFF)/lib/wfc_lane_$(corner)_stitched.lib) \
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/wfc_top_$(mode)_$(corner).lib)) \
 	$(foreach level,wfc_lane wfc_top,$(HANDOFF)/verilog/$(level).v $(HANDOFF)/verilog/$(level)_physical.v) \
 	$(foreach level,wfc_lane wfc_top,$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
+	$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/spef/wfc_top_$(corner)_stitched.spef) \
 	$(foreach level,wfc_lane wfc_top,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)/$(mode).sdc))
 
 .PHONY: handoff handoff-views handoff-check
@@ -47,6 +48,17 @@ endef
 $(eval $(call lane_liberty,SS,slow))
 $(eval $(call lane_liberty,FF,fast))
 $(eval $(call lane_liberty,TT,typical))
+# the partition's views for stitched timing, which count each data arc from the first cell inside its port
+$(eval $(call lane_liberty,SS_stitched,slow_stitched))
+$(eval $(call lane_liberty,FF_stitched,fast_stitched))
+$(eval $(call lane_liberty,TT_stitched,typical_stitched))
+
+# the top's SPEF with the partition's port wires stitched into its nets, for timing with the stitched views
+$(HANDOFF)/spef/wfc_top_%_stitched.spef: $(HANDOFF)/spef/wfc_top_%.spef $(HANDOFF)/spef/wfc_lane_%.spef scripts/stitch_spef.py
+	mkdir -p $(HANDOFF)/reports
+	python3 scripts/stitch_spef.py $(word 1,$^) $(word 2,$^) $@ --skip none > $(HANDOFF)/reports/stitch_$*.log 2>&1 \
+		|| { cat $(HANDOFF)/reports/stitch_$*.log; rm -f $@; exit 1; }
+	cat $(HANDOFF)/reports/stitch_$*.log
 
 # netlists with and without physical cells, and the top's block LEF with the L outline and its pin table;
 # the netlist without physical cells is written as the flow writes 6_final.v, from the same database
@@ -98,19 +110,22 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 
 # read-backs: every one runs, and the target fails if any failed or could not run
 
-HANDOFF_TOP_TIMING := func:SS func:FF mbist:SS mbist:FF shift:SS capture:FF
+HANDOFF_TOP_TIMING := func:SS func:FF mbist:SS mbist:FF shift:SS capture:FF \
+	func:SS:stitched func:FF:stitched mbist:SS:stitched mbist:FF:stitched
 HANDOFF_LANE_TIMING := func:SS shift:FF capture:SS mbist:FF
 # the partition's views against its netlist, each corner with the clock gate and the gate's input slew that the
 # view was written with
-HANDOFF_LANE_VIEWS := SS:$(word 1,$(VIEW_GATE_SLEWS)) FF:$(word 3,$(VIEW_GATE_SLEWS))
-handoff_lane_view = VIEW_CORNER=$(word 1,$(subst :, ,$(1))) VIEW_GATE_SLEW=$(word 2,$(subst :, ,$(1))) VIEW_LOAD=10 \
-	VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) \
+HANDOFF_LANE_VIEWS := SS:$(word 1,$(VIEW_GATE_SLEWS)) FF:$(word 3,$(VIEW_GATE_SLEWS)) \
+	SS_stitched:$(word 1,$(VIEW_GATE_SLEWS)) FF_stitched:$(word 3,$(VIEW_GATE_SLEWS))
+handoff_lane_view = VIEW_CORNER=$(subst _stitched,,$(word 1,$(subst :, ,$(1)))) VIEW_GATE_SLEW=$(word 2,$(subst :, ,$(1))) \
+	VIEW_LOAD=10 VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) \
+	VIEW_PORT_WIRES=$(if $(findstring _stitched,$(1)),stitch,lumped) \
 	VIEW_LIB=$(HANDOFF)/lib/wfc_lane_$(word 1,$(subst :, ,$(1))).lib VIEW_NETLIST=$(HANDOFF)/verilog/wfc_lane.v \
-	VIEW_SPEF=$(HANDOFF)/spef/wfc_lane_$(word 1,$(subst :, ,$(1))).spef \
+	VIEW_SPEF=$(HANDOFF)/spef/wfc_lane_$(subst _stitched,,$(word 1,$(subst :, ,$(1)))).spef \
 	VIEW_REPORT=$(HANDOFF)/reports/lane_view_$(word 1,$(subst :, ,$(1))).txt \
 	$(handoff_sta) scripts/lane_view_timing.tcl > $(HANDOFF)/reports/lane_view_$(word 1,$(subst :, ,$(1))).log 2>&1
 handoff_timing = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst :, ,$(2))) HANDOFF_CORNER=$(word 2,$(subst :, ,$(2))) \
-	HANDOFF_DIR=$(HANDOFF) FLAT_DIR=$(HANDOFF_FLAT) \
+	HANDOFF_DIR=$(HANDOFF) FLAT_DIR=$(HANDOFF_FLAT) HANDOFF_STITCHED=$(if $(word 3,$(subst :, ,$(2))),1,0) \
 	$(handoff_sta) scripts/handoff_check_timing.tcl > $(HANDOFF)/reports/timing_$(1)_$(subst :,_,$(2)).log 2>&1
 handoff_result = tail -n $(2) $(HANDOFF)/reports/$(1).log | grep -v '^Warning'
 

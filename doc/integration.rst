@@ -45,12 +45,16 @@ View                                           Made by, and what it rests on
                                                ``wfc_lane_typical``), one corner per session, in the ``func``
                                                mode, from the final database with the flow's own extracted
                                                parasitics and the clock tree's insertion delay, with the
-                                               slew at ``clk`` that the top's ICGx4 lane gate gives it
-                                               (47, 32 and 24 ps at SS, TT and FF). ``write_timing_model``
-                                               writes each model, and ``flow/common/view_arcs.tcl`` and
+                                               clock pin modelled for the top's ICGx4 lane gate.
+                                               ``write_timing_model`` writes each model, and
+                                               ``flow/common/view_arcs.tcl`` and
                                                ``flow/common/view_tables.tcl`` rewrite its arcs as described
                                                below. The writer's own model stays beside the view as
                                                ``build/wfc_lane/views/wfc_lane_CORNER_model.lib``.
+``lib/wfc_lane_SS_stitched.lib``, ``_FF``,     The partition's views for stitched timing (libraries
+``_TT``                                        ``wfc_lane_slow_stitched`` and so on), whose arcs count from
+                                               the first cell inside each port and whose port wires come in
+                                               the top's stitched SPEF (below).
 ``lib/wfc_top_MODE_CORNER.lib``                ``scripts/handoff_liberty.tcl``, one session for each of the
                                                four modes and three corners: the final top database, the
                                                parasitics of that corner, the partition's model of that
@@ -68,6 +72,9 @@ View                                           Made by, and what it rests on
                                                connections (``write_verilog -include_pwr_gnd``).
 ``spef/LEVEL_SS.spef``, ``_FF``                ``signoff``'s extraction of the final database
                                                (``build/signoff/LEVEL/parasitics``).
+``spef/wfc_top_SS_stitched.spef``, ``_FF``     The top's SPEF with the partition's port wires stitched into
+                                               the nets that reach the four partitions
+                                               (``scripts/stitch_spef.py``), for the stitched views.
 ``sdc/LEVEL/MODE.sdc``                         ``constraints/LEVEL/MODE.sdc`` as sign-off read it. The files
                                                source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival``
                                                refers every port delay to the register nearest the mean clock
@@ -140,6 +147,25 @@ views are written in two steps:
   effective capacitance), and every clock to output, setup and hold arc moves by the
   difference, at the output of the partition's root clock buffer, between the wired gate
   and the lumped gate followed by the ideal edge (``view_tables: clock`` lines).
+* Each input pin gets the capacitance of its port wire (the partition's SPEF) plus its
+  cells' input capacitance for each edge, with the range that the kit's Liberty gives
+  each edge (``rise_capacitance_range``, ``fall_capacitance_range``), whose lower end the
+  early paths use. The writer gave one value, the upper end.
+* A second view of each corner, ``wfc_lane_CORNER_stitched.lib`` (library
+  ``wfc_lane_CORNER_stitched``), is written the same way from a copy of the partition's
+  SPEF in which every port's net, the clock's included, is one resistor of 1 mohm
+  without capacitance (``stub_port_nets`` in ``flow/common/spef_ground.tcl``). Its arcs
+  therefore count from the first cell inside each port: an input from the cell's pin,
+  an output from the output buffer's pin, the clock from the root clock buffer's input.
+  Its pins carry only their cells' capacitance, and every arc is a table over the clock
+  pin's slew as well (20 to 130 ps; templates ``view_check_slew_clock`` and
+  ``view_clock_load``). The port wires belong in the top's nets:
+  ``scripts/stitch_spef.py`` extends each net of the top's SPEF that reaches a partition
+  pin by the partition's net of that port, the pin's node becoming the partition's edge
+  and the pin standing at the wire's far end. The timer then sees the whole wire from the
+  top's driver to the partition's first cell, and the slew at the root buffer's input,
+  as flat timing does. ``make handoff`` writes the top's SPEF so stitched
+  (``spef/wfc_top_CORNER_stitched.spef``).
 
 The views rest on the final database, the flow's own extraction of it, the ``func``
 constraints of the partition, the lane clock gate and its input slew given above, and
@@ -214,21 +240,21 @@ against a different pin than sign-off does. The read-back takes each path from o
 port at the flat timing's reference pin (below), so that it compares the views and not
 the budgets.
 
-Two differences remain, both where a port's wire inside the partition is long. The
-view presents an input's capacitance lumped at its pin, where flat timing sees the port
-wire behind its resistance, so the top's driver and wire read the edge later at the
-pin: ``rst_n``, driven by one INVx3 over 44.7 fF, arrives 2.5 ps later with the views
-than at the partition's input buffer in flat timing, and its hold reads up to 5.6 ps
-optimistic at SS. And an output's tables take its load lumped at the pin, where the
-top's long net degrades the edge further: ``bist_done`` of ``u_lane3`` (1.37 kohm of
-port wire, a BUFx2 behind it) reaches the top's AND5 with a falling slew of 176 ps in
-flat timing and a faster one with the view, whose AND5 then reads 12.6 ps earlier, so
-its setup reads 11.5 ps optimistic at FF. A residual of about 1 ps at every pin of the
-partition, which grows with the top's wire to the pin (``u_lane2`` and ``u_lane3``) and
-with the gate's input slew (99 to 114 ps at ``u_lane0`` and ``u_lane3``), remains at the
-clock pin. Modelling the port wires would need the partition's boundary parasitics
-stitched into the top's nets, with arcs that count from the first cell inside, which
-neither the views nor the top's flow do yet.
+Three further differences were found at the top. An input pin of the writer's view has
+one capacitance, the upper end of its cell's range: ``rst_n``, whose one net from an
+INVx3 reaches all four partitions, arrived later with the views than flat timing's early
+path, whose cells take the lower end (0.81 of 1.12 fF for a fall), and its hold read
+5.6 ps optimistic at SS; the ranges above remove that. An output's tables take its load
+lumped at the pin, where the top's long net degrades the edge further: ``bist_done`` of
+``u_lane3`` (1.37 kohm of port wire, a BUFx2 behind it) reaches the top's AND5 with a
+falling slew of 176 ps in flat timing and a faster one with the view, whose AND5 then
+reads 12.6 ps earlier, so its setup reads 11.5 ps optimistic at FF. And the clock pin
+model counts on the gate alone: the top's wire between the gate and the pin slows the
+edge at the root buffer further (63.7 to 67.8 ps at SS in flat timing, against 60.0 ps
+with the gate alone), so the partitions' clocks read 1.1 (``u_lane1``) to 2.1 ps
+(``u_lane3``) early at SS with the views. No table of a pin's own can hold either of
+the last two, since both depend on the top's wire; the views for stitched timing hold
+both, since the top times the wires itself.
 
 Paths under ``set_max_delay -ignore_clock_latency`` keep the partition's clock
 insertion inside the arc, so the views are pessimistic on them by up to 193 ps
@@ -264,7 +290,8 @@ Partition Liberty against its netlist    ``scripts/lane_view_timing.tcl`` at SS 
                                          output, a BUFx4 at each input and the lane clock gate at the clock pin,
                                          with the gate's input slew of the view; at every port, the setup and
                                          hold slack of an input and the early and late arrival of an output, for
-                                         each edge, at most 2 ps better with the view
+                                         each edge, at most 2 ps better with the view; the same for the
+                                         views for stitched timing, whose wrapper nets get the port wires
 Partition Liberty against flat timing    the top's netlist with the partition's views in ``func`` and ``mbist``
                                          at SS and FF, against flat timing of both netlists
                                          (``scripts/flat_timing.tcl``, ``make own-flat-timing``): at every pin of
@@ -274,7 +301,9 @@ Partition Liberty against flat timing    the top's netlist with the partition's 
                                          (``scripts/boundary_slack.tcl``), with the kind of each worst path; the
                                          views' slack of a path from or to a port is taken at the flat timing's
                                          reference pin of the port budgets (the difference of the two pins'
-                                         early or late arrival, shown in the log). The flat figures are those that the
+                                         early or late arrival, shown in the log); the same with the views
+                                         for stitched timing and the top's SPEF stitched
+                                         (``HANDOFF_STITCHED=1``). The flat figures are those that the
                                          flat timing last wrote into ``build/scripts/flat_timing``, and their
                                          date is shown with the result, so the comparison holds only after the
                                          flat timing has run on the same databases and constraints.
@@ -357,8 +386,40 @@ pin, which adds about 5 ps at the ports' pins; in ``mbist`` they read +4.9 ps of
 at FF (``u_lane1/scan_out[5]``). With the clock pin model, ``mbist`` reads within 0.1 ps
 of ``func``. The pins over 2 ps are the inputs' hold (``cfg_*``, ``rst_n``,
 ``bist_start``, ``blk_ready``: 1.1 to 5.6 ps at SS) and a few outputs' setup, from the
-port wires and the clock pin's residual above. Until the port wires are modelled, hold
-and setup across the boundary are judged by flat timing (``make own-flat-timing``).
+port wires and the clock pin's residual above.
+
+With the input pins' ranges and the views for stitched timing (run views-02,
+``runs/views-02.rst``, the same databases), ``make handoff`` reads:
+
+=================  ================  ================  ================  ================
+Check              views, SS         views, FF         stitched, SS      stitched, FF
+=================  ================  ================  ================  ================
+boundary setup     +3.3              +11.5             +0.5              +0.1
+                   (u_lane3/         (u_lane3/         (u_lane0/         (u_lane3/stat_
+                   bist_done)        bist_done)        blk_data[22])     drop_channel[1])
+boundary hold      +2.0              +1.8              +0.1              +1.1
+                   (u_lane3/         (u_lane3/         (u_lane0/         (u_lane3/
+                   s_axis_tdata[3])  scan_in[0])       blk_valid)        scan_out[2])
+top setup          0.0               -4.1              0.0               -4.2
+top hold           0.0               -0.6              0.0               0.0
+verdict            FAIL              FAIL              PASS              PASS
+=================  ================  ================  ================  ================
+
+``mbist`` reads the same within 0.7 ps, and passes stitched as well (+0.5 ps setup and
++0.4 ps hold at SS, +0.1 and +0.7 ps at FF). The partition's read-back of the stitched
+views, whose wrapper nets get the port wires by the same script, reads every arc within
+0.3 ps of the netlist. Read with the top's SPEF not stitched, the stitched views fail
+the top's read-back by 77.5 ps (setup at ``u_lane3/bist_done``) and 37.3 ps (hold at
+``u_lane3/scan_in[4]``), and ``stitch_spef.py`` fails when it finds no instance of the
+named cell.
+
+A chip team that times the top with the partition as a model should therefore read the
+views for stitched timing with the top's SPEF stitched: ``wfc_lane_CORNER_stitched.lib``
+and ``spef/wfc_top_CORNER_stitched.spef``, or ``scripts/stitch_spef.py`` run on its own
+extraction of the top. The views without stitching, which the top's flow reads, hold
+every boundary hold within 2.0 ps of flat timing but read setup up to 3.3 ps (SS) and
+11.5 ps (FF) optimistic at outputs with long port wires into long top nets; their
+read-back stays in ``make handoff`` and fails there.
 
 The top's test-mode Liberty was first written with the generated clocks of the flat
 timing on the open gates. Run on top-11's routed database (with top-11's parasitics
@@ -521,8 +582,12 @@ the kit at that corner and the SRAMs' typical view.
 * As a block: ``lib/wfc_top_MODE_CORNER.lib`` of the mode in force, with the
   chip's own port constraints. The models include the top's and the partitions'
   trees and parasitics.
-* With the partition's views: ``verilog/wfc_top.v``, ``lib/wfc_lane_CORNER.lib``
-  for the four partitions, ``spef/wfc_top_CORNER.spef`` and ``sdc/wfc_top/MODE.sdc``.
+* With the partition's views: ``verilog/wfc_top.v``, ``lib/wfc_lane_CORNER_stitched.lib``
+  for the four partitions, ``spef/wfc_top_CORNER_stitched.spef`` and
+  ``sdc/wfc_top/MODE.sdc`` (within 1.1 ps of flat timing at every partition pin on
+  release 1.1's databases), or ``lib/wfc_lane_CORNER.lib`` with
+  ``spef/wfc_top_CORNER.spef`` where the SPEF cannot be stitched (setup at some outputs
+  up to 11.5 ps optimistic, Partition timing views).
   The partition's models are of the ``func`` mode (``test_mode`` and ``scan_en``
   low), so they stand for the partitions in ``func`` and ``mbist`` only. In
   ``mbist`` and the scan modes every clock gate is open; OpenSTA passes no clock

@@ -1,7 +1,9 @@
 # reads the hand-off netlist, SPEF and SDC of a level back for one mode at one corner, run as:
 #   sta -no_init -exit scripts/handoff_check_timing.tcl
 # inputs by environment: HANDOFF_LEVEL, HANDOFF_MODE, HANDOFF_CORNER (SS or FF), HANDOFF_DIR, and for the top
-# FLAT_DIR, the folder of the flat timing of both levels (scripts/flat_timing.tcl), which is only read
+# FLAT_DIR, the folder of the flat timing of both levels (scripts/flat_timing.tcl), which is only read, and
+# HANDOFF_STITCHED (1 to time the top with the partition's views for stitched timing and the top's SPEF with the
+# partition's port wires stitched in, scripts/stitch_spef.py)
 #
 # The top is timed with the partition's hand-off Liberty in place of its netlist, and in the modes that the
 # partition's view covers (func, mbist) its figures across the partition boundary and at its own endpoints are
@@ -14,6 +16,8 @@ set folder $::env(HANDOFF_DIR)
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 set tolerance 2.0
 set failures {}
+set stitched [expr {[info exists ::env(HANDOFF_STITCHED)] && $::env(HANDOFF_STITCHED) eq "1"}]
+set kind [expr {$stitched ? "_stitched" : ""}]
 
 proc quietly {script} {
     sta::redirect_string_begin
@@ -38,7 +42,7 @@ quietly {
 read_liberty $library/fakeram_256x64.lib
 read_liberty $library/fakeram_256x128.lib
 if {$level eq "wfc_top"} {
-    read_liberty $folder/lib/wfc_lane_$corner.lib
+    read_liberty $folder/lib/wfc_lane_$corner$kind.lib
 }
 
 read_verilog $folder/verilog/$level.v
@@ -46,7 +50,7 @@ link_design $level
 
 # every driven net of the netlist is in the SPEF; drivers without loads (unread ports, the clock tree's
 # dummy loads) have no net to annotate
-read_spef $folder/spef/${level}_$corner.spef
+read_spef $folder/spef/${level}_$corner$kind.spef
 set annotation [quietly {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     lappend failures "no parasitic annotation report"
@@ -88,7 +92,7 @@ set gates [open_gates_measure $mode clk]
 
 # the mode's SDC matches every object it names
 set ::clock_tree_built 1
-set log $folder/reports/$level.$mode.$corner.sdc.log
+set log $folder/reports/$level.$mode.$corner$kind.sdc.log
 log_begin $log
 read_sdc $folder/sdc/$level/$mode.sdc
 log_end
@@ -106,8 +110,8 @@ set_propagated_clock [all_clocks]
 
 set setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 set hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
-report_checks -path_delay max -group_path_count 3 -format end > $folder/reports/$level.$mode.$corner.setup.rpt
-report_checks -path_delay min -group_path_count 3 -format end > $folder/reports/$level.$mode.$corner.hold.rpt
+report_checks -path_delay max -group_path_count 3 -format end > $folder/reports/$level.$mode.$corner$kind.setup.rpt
+report_checks -path_delay min -group_path_count 3 -format end > $folder/reports/$level.$mode.$corner$kind.hold.rpt
 
 if {$level ne "wfc_top"} {
     puts "HANDOFF $level $mode $corner setup $setup hold $hold"
@@ -135,7 +139,7 @@ dict for {pin figures} $boundary {
         }
     }
 }
-puts "HANDOFF $level $mode $corner setup $setup hold $hold top [join $top /] boundary [join $worst_boundary /]"
+puts "HANDOFF $level $mode $corner[expr {$stitched ? " stitched" : ""}] setup $setup hold $hold top [join $top /] boundary [join $worst_boundary /]"
 
 # Each figure with the views may be at most tolerance above the flat one. The flat figures are those that the
 # flat timing last wrote; their date is shown and not judged, since the flow dates its kept databases anew
@@ -194,7 +198,7 @@ if {$mode ni {func mbist}} {
     set kinds_differ 0
 
     set compared [dict create setup {} hold {}]
-    set report [open $folder/reports/$level.$mode.$corner.boundary.txt w]
+    set report [open $folder/reports/$level.$mode.$corner$kind.boundary.txt w]
     puts $report [format "%-30s %10s %10s %-8s %10s %10s %-8s   (views at the flat reference pin)" pin "setup" "flat" kind "hold" "flat" kind]
     dict for {pin figures} $boundary {
         if {![dict exists $flat_boundary $pin]} {
@@ -268,7 +272,7 @@ if {$mode ni {func mbist}} {
 }
 
 if {[llength $failures]} {
-    puts "handoff_check_timing: FAIL $level $mode $corner: [join [lrange $failures 0 5] {; }]"
+    puts "handoff_check_timing: FAIL $level $mode $corner[expr {$stitched ? " stitched" : ""}]: [join [lrange $failures 0 5] {; }]"
     exit 1
 }
-puts "handoff_check_timing: PASS $level $mode $corner"
+puts "handoff_check_timing: PASS $level $mode $corner[expr {$stitched ? " stitched" : ""}]"

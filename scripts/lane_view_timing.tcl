@@ -4,7 +4,8 @@
 # VIEW_GATE_SLEW (the top's lane clock gate, which drives the clock pin in the wrapper, and the slew in ps at its
 # clock input, with which the view was written), VIEW_REPORT (the table of every port), and VIEW_LOAD (fF on
 # the wrapper's net at each port but the clock, 2 unless given, which also slows the edge of the BUFx4 at each
-# input)
+# input), and VIEW_PORT_WIRES (stitch for a view that counts from the first cell inside each port, whose wires
+# the wrapper's nets then take from VIEW_SPEF)
 
 set corner $::env(VIEW_CORNER)
 set netlist $::env(VIEW_NETLIST)
@@ -32,6 +33,17 @@ if {![info exists ::env(VIEW_SIDE)]} {
         }
     }
     write_lane_wrapper_spef $folder/wrapper.spef $bits $loads $::env(VIEW_CLOCK_DRIVER)
+    # a view for stitched timing (VIEW_PORT_WIRES=stitch) gets the partition's port wires in the wrapper's nets
+    if {[info exists ::env(VIEW_PORT_WIRES)] && $::env(VIEW_PORT_WIRES) eq "stitch"} {
+        if {[catch {exec python3 [file join [file dirname [info script]] stitch_spef.py] $folder/wrapper.spef \
+                        $::env(VIEW_SPEF) $folder/wrapper_stitched.spef --skip none} result]} {
+            puts "lane_view_timing: FAIL stitching the port wires: $result"
+            exit 1
+        }
+        puts $result
+    } else {
+        file delete -force $folder/wrapper_stitched.spef
+    }
     source [file join [file dirname [info script]] .. flow common spef_ground.tcl]
     ground_coupling $::env(VIEW_SPEF) $folder/lane.spef
 
@@ -115,7 +127,11 @@ if {$side eq "netlist"} {
 }
 read_verilog $folder/wrapper.v
 link_design lane_wrapper
-read_spef $folder/wrapper.spef
+if {$side eq "view" && [file exists $folder/wrapper_stitched.spef]} {
+    read_spef $folder/wrapper_stitched.spef
+} else {
+    read_spef $folder/wrapper.spef
+}
 if {$side eq "netlist"} {
     read_spef -path u_lane $folder/lane.spef
 }

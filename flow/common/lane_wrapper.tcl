@@ -76,7 +76,7 @@ proc write_lane_wrapper_spef {file bits loads {driver ""}} {
     puts $channel "*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
     if {$driver ne ""} {
         puts $channel "*D_NET clk 0\n*CONN\n*P clk I\n*I u_clock_gate:CLK I\n*CAP\n1 clk 0\n*RES\n1 clk u_clock_gate:CLK 0.001\n*END\n"
-        puts $channel "*D_NET lane_clk 0\n*CONN\n*I u_clock_gate:GCLK O\n*I u_lane:clk I"
+        puts $channel "*D_NET lane_clk 0\n*CONN\n*I u_clock_gate:GCLK O\n*I u_lane:clk I *D wfc_lane"
         puts $channel "*CAP\n1 u_clock_gate:GCLK 0\n*RES\n1 u_clock_gate:GCLK u_lane:clk 0.001\n*END\n"
     }
     foreach {direction bit} $bits {
@@ -85,7 +85,7 @@ proc write_lane_wrapper_spef {file bits loads {driver ""}} {
         }
         set load [expr {[dict exists $loads $bit] ? [dict get $loads $bit] : 0.0}]
         set code [string toupper [string index $direction 0]]
-        puts $channel "*D_NET $bit $load\n*CONN\n*P $bit $code\n*I u_lane:$bit $code"
+        puts $channel "*D_NET $bit $load\n*CONN\n*P $bit $code\n*I u_lane:$bit $code *D wfc_lane"
         puts $channel "*CAP\n1 $bit $load\n*RES\n1 $bit u_lane:$bit 0.001\n*END\n"
     }
     close $channel

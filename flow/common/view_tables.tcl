@@ -25,6 +25,25 @@ set folder [file rootname $view_file]_tables
 file mkdir $folder
 
 ground_coupling $::env(VIEW_SPEF) $folder/lane.spef
+# The view for stitched timing (VIEW_PORT_WIRES=stitch) counts every data arc from the first cell inside the
+# port: the wrapper times the partition with each port's wire taken out, the pins carry only their cells'
+# capacitance, and the level above stitches the wires from the partition's SPEF into its own nets
+# (scripts/stitch_spef.py). The clock pin keeps its wire and its model below.
+set stitch [expr {[info exists ::env(VIEW_PORT_WIRES)] && $::env(VIEW_PORT_WIRES) eq "stitch"}]
+# The clock pin's wire is taken out too, and its arcs count from the root buffer's input: the wired gate below
+# then keeps the wire, and the arcs move from the ideal edge to the gate's edge at that input.
+set wired_spef $folder/lane.spef
+# Its arcs are tables over the slew at the root buffer's input too, which the level above computes through the
+# stitched wires (from 51 to 68 ps at SS in the top of release 1.1, with the top's wire and gate).
+set nominal_clock_slew $::env(VIEW_CLOCK_SLEW)
+set clock_slews [list $nominal_clock_slew]
+if {$stitch} {
+    set clock_slews {20 30 40 50 60 70 80 100 130}
+    set wired_spef $folder/lane_wired.spef
+    file copy -force $folder/lane.spef $wired_spef
+    set stubbed [stub_port_nets $wired_spef $folder/lane.spef {}]
+    puts "view_tables: for stitched timing, the wires of [llength $stubbed] ports taken out"
+}
 read_lane_libraries $::env(VIEW_CORNER)
 read_verilog $::env(VIEW_NETLIST)
 set ports [lane_ports $::env(VIEW_NETLIST)]
@@ -62,6 +81,12 @@ dict for {pin figures} $outputs {
         error "view_tables: $pin has no table over its load"
     }
 }
+# for stitched timing an output's own capacitance, its port wire, comes with the stitched net
+if {$stitch} {
+    dict for {pin figures} $outputs {
+        dict set outputs $pin capacitance 0.0
+    }
+}
 
 # Outputs: load point "own" is the pin's own capacitance (no load at the port), the others the table's loads
 # beyond it.
@@ -87,9 +112,12 @@ foreach point $points {
     write_lane_wrapper_spef $folder/wrapper.spef $bits $loads
     read_spef $folder/wrapper.spef
     read_spef -path u_lane $folder/lane.spef
-    sta::worst_slack_cmd max
-    foreach pin [dict keys $loads] {
-        dict set measured $pin $point [output_arrivals [get_ports $pin]]
+    foreach clock_slew $clock_slews {
+        set_input_transition $clock_slew [get_ports clk]
+        sta::worst_slack_cmd max
+        foreach pin [dict keys $loads] {
+            dict set measured $pin $point $clock_slew [output_arrivals [get_ports $pin]]
+        }
     }
 }
 
@@ -97,12 +125,16 @@ foreach point $points {
 # flow's session (BUFx4), from the port's first load, which view_arcs.tcl measured too.
 set inputs [all_inputs -no_clocks]
 set margins {}
-foreach slew $slews {
-    set_input_transition $slew $inputs
-    foreach port $inputs {
-        dict set margins [get_full_name $port] $slew [input_margins $port]
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    foreach slew $slews {
+        set_input_transition $slew $inputs
+        foreach port $inputs {
+            dict set margins [get_full_name $port] $slew $clock_slew [input_margins $port]
+        }
     }
 }
+set_input_transition $nominal_clock_slew [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 foreach port $inputs {
     dict set margins [get_full_name $port] own [input_margins $port]
@@ -149,8 +181,14 @@ if {[llength $root] != 1} {
     error "view_tables: the root buffer [get_full_name [get_cells -of_objects $root_loads]] has [llength $root] outputs"
 }
 set root_name [get_full_name $root]
-sta::worst_slack_cmd max
-set ideal_root [edge_arrivals $root]
+set ideal_root_by {}
+foreach clock_slew [lsort -unique -real [concat $clock_slews $nominal_clock_slew]] {
+    set_input_transition $clock_slew [get_ports clk]
+    sta::worst_slack_cmd max
+    dict set ideal_root_by $clock_slew [edge_arrivals $root]
+}
+set_input_transition $nominal_clock_slew [get_ports clk]
+set ideal_root [dict get $ideal_root_by $nominal_clock_slew]
 
 # the lumped gate, one for each capacitance
 set capacitances {1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 18 20}
@@ -185,11 +223,22 @@ read_verilog $::env(VIEW_NETLIST)
 read_verilog $folder/clock_wrapper.v
 link_design lane_wrapper
 read_spef $folder/clock_wrapper.spef
-read_spef -path u_lane $folder/lane.spef
+read_spef -path u_lane $wired_spef
 constrain_lane_wrapper $gate_slew
 sta::worst_slack_cmd max
 set wired_gate [edge_arrivals [get_pins u_clock_gate/GCLK]]
 set wired_root [edge_arrivals [get_pins $root_name]]
+set root_input [get_pins -of_objects [get_nets u_lane/clk] -filter "direction == input"]
+set wired_root_input [edge_arrivals $root_input]
+set wired_input_slew {}
+foreach edge {rise fall} {
+    foreach side $sides {
+        dict set wired_input_slew $edge,$side [get_property $root_input slew_${side}_$edge]
+    }
+}
+if {$wired_spef ne "$folder/lane.spef"} {
+    file delete $wired_spef
+}
 
 # Input pins. The kit gives each cell's input a capacitance for each edge and a range for each, whose lower end
 # the early paths use, where the writer gives the view's pin one value, the upper end, with the port's wire.
@@ -218,7 +267,7 @@ close $channel
 file delete $folder/lane.spef
 set input_loads {}
 set load_cells {}
-foreach port [lane_inputs] {
+foreach port [concat [lane_inputs] [expr {$stitch ? [get_ports clk] : {}}]] {
     set name [get_full_name $port]
     set loads [get_pins -quiet -of_objects [get_nets -quiet u_lane/$name] -filter "direction == input"]
     if {![llength $loads] || ![dict exists $wire_capacitance $name]} {
@@ -276,6 +325,20 @@ foreach edge {rise fall} mark {^ v} {
     }
     dict set pin_capacitance $edge $found
     foreach side $sides {
+        if {$stitch} {
+            # Stitched, the top times the gate and both wires itself, and the arcs count from the root's input
+            # over its slew: they move by the difference between the wired gate's edge and an ideal edge of
+            # the same slew there, taken along the root's delay.
+            set slew [dict get $wired_input_slew $edge,$side]
+            set ideal_slews [dict keys $ideal_root_by]
+            set ideal [table_value $ideal_slews [lmap clock_slew $ideal_slews {dict get $ideal_root_by $clock_slew $edge,$side}] $slew]
+            set wired [expr {[dict get $wired_root $edge,$side] - [dict get $wired_root_input $edge,$side]}]
+            set shift [expr {$wired - $ideal}]
+            dict set clock_shift $mark,$side $shift
+            puts [format "view_tables: clock %s %s, stitched: root %.1f ps after its input with the wired gate (slew %.1f ps there), %.1f after an ideal edge of that slew; arcs shifted by %+.1f ps" \
+                $edge $side $wired $slew $ideal $shift]
+            continue
+        }
         set lumped_gate [lumped_delay $edge,$side $found]
         set shift [expr {[dict get $wired_root $edge,$side] - $lumped_gate - [dict get $ideal_root $edge,$side]}]
         dict set clock_shift $mark,$side $shift
@@ -307,45 +370,58 @@ proc loaded_values {pin side clock_edge table values} {
     }
     set axis [dict get $::outputs $pin axis]
     set own [dict get $::outputs $pin capacitance]
-    set own_value [expr {[measured_figure [dict get $::measured $pin] [list own $key]] * $scale}]
-    set view_value [table_value $axis $values $own]
-    if {[string match cell_* $table]} {
-        lappend ::agreement [list [expr {$own_value - $view_value}] "$side $table at $pin"]
-    }
-    set loaded {}
-    set index 0
-    foreach load $axis value $values {
-        if {$load > $own} {
-            set bound [expr {[measured_figure [dict get $::measured $pin] [list $index $key]] * $scale}]
-        } else {
-            set bound [expr {$value - $view_value + $own_value}]
+    set rows {}
+    foreach clock_slew $::clock_slews {
+        set own_value [expr {[measured_figure [dict get $::measured $pin] [list own $clock_slew $key]] * $scale}]
+        set view_value [table_value $axis $values $own]
+        if {[string match cell_* $table] && $clock_slew == $::nominal_clock_slew} {
+            lappend ::agreement [list [expr {$own_value - $view_value}] "$side $table at $pin"]
         }
-        if {[string match cell_* $table]} {
-            set bound [expr {$bound + [dict get $::clock_shift $clock_edge,[expr {$side eq "late" ? "max" : "min"}]] * $scale}]
+        set loaded {}
+        set index 0
+        foreach load $axis value $values {
+            if {$load > $own} {
+                set bound [expr {[measured_figure [dict get $::measured $pin] [list $index $clock_slew $key]] * $scale}]
+            } else {
+                set bound [expr {$value - $view_value + $own_value}]
+            }
+            if {[string match cell_* $table]} {
+                set bound [expr {$bound + [dict get $::clock_shift $clock_edge,[expr {$side eq "late" ? "max" : "min"}]] * $scale}]
+            }
+            lappend loaded $bound
+            lappend ::changes output [expr {$bound - $value}] "$pin $side $table $load fF, clock $clock_slew ps"
+            incr index
         }
-        lappend loaded $bound
-        lappend ::changes output [expr {$bound - $value}] "$pin $side $table $load fF"
-        incr index
+        lappend rows $loaded
     }
-    return $loaded
+    return $rows
 }
 
-# an input's setup or hold table over the slew at the pin
+# an input's setup or hold table over the slew at the pin: a row for each slew, a column for each clock slew
 proc slew_values {pin kind clock_edge edge value} {
     set own [measured_figure [dict get $::margins $pin] [list own $kind,$edge,$clock_edge port]]
     lappend ::agreement [list [expr {$own - $value}] "$kind $edge at $pin"]
-    set bounded {}
+    set rows {}
     foreach slew $::slews {
-        set bound [measured_figure [dict get $::margins $pin] [list $slew $kind,$edge,$clock_edge writer]]
-        if {$kind eq "setup"} {
-            set bound [expr {$bound - [dict get $::clock_shift $clock_edge,min]}]
-        } else {
-            set bound [expr {$bound + [dict get $::clock_shift $clock_edge,max]}]
+        set row {}
+        foreach clock_slew $::clock_slews {
+            set bound [measured_figure [dict get $::margins $pin] [list $slew $clock_slew $kind,$edge,$clock_edge writer]]
+            if {$kind eq "setup"} {
+                set bound [expr {$bound - [dict get $::clock_shift $clock_edge,min]}]
+            } else {
+                set bound [expr {$bound + [dict get $::clock_shift $clock_edge,max]}]
+            }
+            lappend row $bound
+            lappend ::changes input [expr {$bound - $value}] "$pin $kind $edge $slew ps, clock $clock_slew ps"
         }
-        lappend bounded $bound
-        lappend ::changes input [expr {$bound - $value}] "$pin $kind $edge $slew ps"
+        lappend rows $row
     }
-    return $bounded
+    return $rows
+}
+
+# a table's values: one row, or one row for each index_1
+proc table_rows {indent rows} {
+    return "${indent}values([join [lmap row $rows {string cat \" [join [lmap value $row {format %.5f $value}] ,] \"}] {, }]);"
 }
 
 set changes {}
@@ -353,7 +429,14 @@ set agreement {}
 set written {}
 set pin ""
 set group {}
-set template "lu_table_template(view_check_slew) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join [lmap slew $slews {format %.5f $slew}] {, }]\");\n  \}"
+set two_d [expr {[llength $clock_slews] > 1}]
+set slew_axis [join [lmap slew $slews {format %.5f $slew}] {, }]
+set clock_axis [join [lmap slew $clock_slews {format %.5f $slew}] {, }]
+set template "lu_table_template(view_check_slew) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$slew_axis\");\n  \}"
+if {$two_d} {
+    append template "\n  lu_table_template(view_check_slew_clock) \{\n    variable_1 : constrained_pin_transition;\n    variable_2 : related_pin_transition;\n    index_1(\"$slew_axis\");\n    index_2(\"$clock_axis\");\n  \}"
+    append template "\n  lu_table_template(view_clock_load) \{\n    variable_1 : input_net_transition;\n    variable_2 : total_output_net_capacitance;\n    index_1(\"$clock_axis\");\n    index_2(\"1.00000, 10.00000\");\n  \}"
+}
 set templated 0
 foreach line $lines {
     if {[llength $group]} {
@@ -367,11 +450,16 @@ foreach line $lines {
             set clock_edge [expr {$clock_edge eq "rising" ? "^" : "v"}]
             set table ""
             foreach line $group {
-                if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-                } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+                if {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(\S+\) \{$} $line -> indent table]} {
+                    if {$two_d} {
+                        set line "$indent$table\(view_clock_load\) \{"
+                    }
+                } elseif {$table ne "" && $two_d && [regexp {^(\s*)index_1\("([^"]*)"\);$} $line -> indent axis_text]} {
+                    lappend written "${indent}index_1(\"$clock_axis\");"
+                    set line "${indent}index_2(\"$axis_text\");"
+                } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent values]} {
                     set values [lmap value [split $values ,] {string trim $value}]
-                    set values [loaded_values $pin $side $clock_edge $table $values]
-                    set line $head[join [lmap value $values {format %.5f $value}] ,]$tail
+                    set line [table_rows $indent [loaded_values $pin $side $clock_edge $table $values]]
                     set table ""
                 }
                 lappend written $line
@@ -381,11 +469,17 @@ foreach line $lines {
             set edge ""
             foreach line $group {
                 if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
-                    set line "$indent${edge}_constraint(view_check_slew) \{"
+                    set line "$indent${edge}_constraint([expr {$two_d ? "view_check_slew_clock" : "view_check_slew"}]) \{"
                 } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent value]} {
-                    lappend written "${indent}index_1(\"[join [lmap slew $slews {format %.5f $slew}] {, }]\");"
-                    set values [slew_values $pin $kind $clock_edge $edge [string trim $value]]
-                    set line "${indent}values(\"[join [lmap value $values {format %.5f $value}] ,]\");"
+                    lappend written "${indent}index_1(\"$slew_axis\");"
+                    if {$two_d} {
+                        lappend written "${indent}index_2(\"$clock_axis\");"
+                    }
+                    set rows [slew_values $pin $kind $clock_edge $edge [string trim $value]]
+                    if {!$two_d} {
+                        set rows [list [lmap row $rows {lindex $row 0}]]
+                    }
+                    set line [table_rows $indent $rows]
                     set edge ""
                 }
                 lappend written $line
@@ -397,8 +491,15 @@ foreach line $lines {
         continue
     }
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    # a library name of its own, so that a session can read both views of a corner
+    if {$stitch && [regexp {^library \((\S+)\) \{$} $line -> library_name]} {
+        set line "library (${library_name}_stitched) \{"
+    }
     if {[regexp {^\s*bus\("} $line]} {
         set pin ""
+    }
+    if {$stitch && [dict exists $outputs $pin] && [regexp {^(\s*)capacitance : ([0-9.eE+-]+);$} $line -> indent]} {
+        set line "${indent}capacitance : 0.0000;"
     }
     if {[dict exists $pin_capacitances $pin] && [regexp {^(\s*)capacitance : ([0-9.eE+-]+);$} $line -> indent lumped_capacitance]} {
         lassign [dict get $pin_capacitances $pin] rise_low rise_high fall_low fall_high
@@ -409,7 +510,10 @@ foreach line $lines {
         set line [format "%sfall_capacitance_range (%.4f, %.4f);" $indent $fall_low $fall_high]
         lappend input_written [list [expr {$lumped_capacitance - max($rise_high, $fall_high)}] $pin $lumped_capacitance $fall_low]
     }
-    if {$pin eq "clk" && [regexp {^(\s*)capacitance : ([0-9.eE+-]+);$} $line -> indent lumped_capacitance]} {
+    if {$pin eq "clk" && $stitch && [dict exists $pin_capacitances clk]} {
+        set clock_written 1
+    }
+    if {$pin eq "clk" && !$stitch && [regexp {^(\s*)capacitance : ([0-9.eE+-]+);$} $line -> indent lumped_capacitance]} {
         set rise [dict get $pin_capacitance rise]
         set fall [dict get $pin_capacitance fall]
         lappend written [format "%scapacitance : %.4f;" $indent [expr {max($rise, $fall)}]]
@@ -458,10 +562,14 @@ foreach kind {output input} {
 # The wrapper's figures at the pin's own load and with the flow's input driver are held to the view's, which
 # view_arcs.tcl measured in the flow's own session.
 set agreement [lsort -real -index 0 $agreement]
-puts [format "view_tables: with the flow's own load and driver the wrapper reads %.2f (%s) to %.2f ps (%s) against the view" \
-    {*}[lindex $agreement 0] {*}[lindex $agreement end]]
-if {abs([lindex $agreement 0 0]) > 1.0 || abs([lindex $agreement end 0]) > 1.0} {
-    error "view_tables: the wrapper and the view differ by more than 1 ps"
+if {$stitch} {
+    puts "view_tables: not compared with the writer's view, which counts from the ports (the view's own run compares the wrapper with it)"
+} else {
+    puts [format "view_tables: with the flow's own load and driver the wrapper reads %.2f (%s) to %.2f ps (%s) against the view" \
+        {*}[lindex $agreement 0] {*}[lindex $agreement end]]
+    if {abs([lindex $agreement 0 0]) > 1.0 || abs([lindex $agreement end 0]) > 1.0} {
+        error "view_tables: the wrapper and the view differ by more than 1 ps"
+    }
 }
 
 set channel [open $view_file w]

@@ -83,20 +83,19 @@ partition boundary at SS 21.9 ps (`func`) and 22.3 ps (`mbist`) better than flat
 over the 20 ps that the read-back then allowed, and 14.0 ps better at FF. The views are
 rewritten since commit e805eb6 (`doc/integration.rst`, Partition timing views): every
 arc of the partition's views lies within 0.8 ps of its netlist, and the read-back now
-allows 2 ps at each partition pin. Since run views-01 (`runs/views-01.rst`) the views
-also model the clock pin as the top's lane clock gate drives it (an effective
-capacitance for each edge and the gate's own edge at the partition's root buffer), and
-the top's read-back takes paths from and to ports at the flat timing's reference pin of
-the port budgets. Read back against release 1.1's databases, these views pass the
-partition's read-back (every arc within 0.7 ps, with the lane gate in the wrapper) and
-still fail the top's, at fewer pins and by less: up to 5.6 ps (SS) and 3.5 ps (FF)
-optimistic for hold at `rst_n` and the other inputs with long port wires, and 3.3 ps
-(SS) and 11.5 ps (FF) for setup, the latter at one output (`u_lane3/bist_done`) with
-1.37 kohm of port wire into a long top net, all at pins with tens to hundreds of
-picoseconds of slack; the top's own worst setup and hold read no better with the views.
-The views of commit e805eb6 read up to 12.7 ps (SS) optimistic on the same databases.
-Release 1.1 itself was built with the model writer's views; no release has been built
-with the rewritten ones yet.
+allows 2 ps at each partition pin. Since runs views-01 and views-02 (`runs/`) the views
+model the clock pin as the top's lane clock gate drives it and give each input the
+kit's capacitance range for each edge, and the hand-off adds views for stitched timing:
+`wfc_lane_CORNER_stitched.lib`, which count each arc from the first cell inside the
+port, with the top's SPEF carrying the partition's port wires
+(`spef/wfc_top_CORNER_stitched.spef`, `scripts/stitch_spef.py`). Read back against
+release 1.1's databases, the stitched views pass the top's read-back in `func` and
+`mbist` at SS and FF, every partition pin within 1.1 ps of flat timing (0.5 ps at SS),
+and the partition's within 0.3 ps. The views without stitching, which the top's flow
+reads, hold every boundary hold within 2.0 ps but read setup up to 3.3 ps (SS) and
+11.5 ps (FF) optimistic at outputs with long port wires into long top nets
+(`u_lane3/bist_done`), so their top read-back fails and stays in `make handoff` as a
+listed miss. Release 1.1 itself was built with the model writer's views.
 
 What stays open, each in `signoff/pending` with its figures where `signoff` judges it:
 
@@ -108,13 +107,11 @@ What stays open, each in `signoff/pending` with its figures where `signoff` judg
   without their pins, and reads the partition's via stacks onto their supply bars as
   1,185 markers of M4.W.3, again in run signoff-07 with signoff 1.6d; the stand-in
   `scripts/drc_sram_pins.sh` finds none with the pins drawn;
-* the partition views' read-back at the top (an own check of `make handoff`, not of
-  `signoff`): two attempts (views measured arc by arc on the netlist, then the clock pin
-  modelled); on release 1.1's databases the worst pin reads 11.5 ps optimistic (one
-  output at FF) and the others at most 5.6 ps, against 12.7 ps after the first attempt,
-  over the 2 ps of the check; what remains comes from the
-  partition's port wires, which the views present lumped at their pins, so hold and
-  setup across the boundary are judged by flat timing (`doc/integration.rst`).
+* the read-back at the top of the partition views without stitching (an own check of
+  `make handoff`, not of `signoff`): setup at outputs with long port wires reads up to
+  11.5 ps optimistic (FF), which no table of a pin's own can hold, since it depends on
+  the top's wire; the views for stitched timing pass the same check within 1.1 ps
+  (`doc/integration.rst`, Partition timing views).
 
 The figures below come from run signoff-07 where the source names it, and otherwise
 from the earlier runs named.
