@@ -60,7 +60,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $library/fakeram_256x64.lib
 read_liberty $library/fakeram_256x128.lib
-read_liberty [setting FIX_VIEWS]/wfc_lane_$corner.lib
+read_liberty [setting FIX_VIEWS]/wfc_lane_${corner}_model.lib
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1

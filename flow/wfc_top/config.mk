@@ -29,8 +29,12 @@ export SDC_FILE = $(FLOW_SDC)
 export TEST_CONTROLS = scan_en u_tap/test_mode*/QN
 
 VIEWS = $(PROJECT_DIR)/build/wfc_lane/views
+# The top's flow reads the model writer's own views (wfc_lane_CORNER_model.lib), as release 1.1 did. Built with
+# the rewritten views (run signoff-09), the top missed flat timing's skew (103.7 ps against 100 at SS) and
+# hold in shift and capture (-1.0 ps at FF), so it waits to be closed again with them. Sign-off's reading of
+# the top (signoff/wfc_top.toml) and the hand-off (doc/integration.rst) take the rewritten views.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(VIEWS)/wfc_lane.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow_model.lib
 
 # the TAP registers stay off the chains
 export SCAN_EXCLUDE = u_tap/*
@@ -68,8 +72,8 @@ export PLACE_DENSITY = 0.55
 # clock tree and routing are repaired at the slow and the fast corner; the SRAMs have one typical view and
 # the partitions one view per corner
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow_model.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_fast_model.lib
 
 # Clock tree: the SRAMs leave the clock net before the tree is built and then join the nearest leaf of the
 # register tree. Each partition stays behind its lane clock gate, whose clock input joins an early branch
