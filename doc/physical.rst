@@ -647,6 +647,13 @@ that the router's last report marks, lose their wires and are routed again in a 
 of their own (``flow/common/eco_route.tcl``). Where the router stops on a pin without
 an access point (DRT-1231), the nets of that pin's cell are routed again too, and when
 one cell stops it twice, every signal net is routed again along its guides.
+Releases 1.0 and 1.1 differ here: release 1.0's ``eco-top`` needed three starts, release
+1.1's one. Runs signoff-08 and signoff-09, whose top was built with the rewritten
+partition views, needed two: the router stopped in its first optimization pass on
+``u_timebase/start_time[4][2]``'s SI, a pin whose nets the ECO had not touched and whose
+nearest changed cell lay 2.7 um away (``runs/signoff-09.rst``). The retry routed clean.
+No cause in the layout was found; the stop matches the router's known failure on a pin
+whose access point its pin-access step had found.
 
 ``make eco-fix-top`` then extracts the ECO's result and times hold at FF in every mode,
 one corner and one mode a session as sign-off does (``flow/common/eco_fix_plan.py``). It

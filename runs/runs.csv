@@ -42,3 +42,6 @@ signoff-06,wfc_top,make signoff from a clean clone of b2b2eee at 14 threads: rou
 top-12,wfc_top,clean clone: partition at b15376e; top at 4efb554 (notch strips in the floorplan) to final; ECO of cb8d88a on the own extraction (setup 15 ps and hold 2 ps margins); full sign-off (SIGNOFF FAIL on record only: cell area 4759 against 4932.6 recorded; mutants and drc open),+11.6,0.0,+2.7 (FF every mode),0 (global route),0 markers (router; main routing 0 after 19 passes); no open or short (signoff routing); 1185 DRC markers (M4.W.3; tool row),4759
 signoff-07,wfc_lane,make signoff from a clean clone of a96e65f at 12 threads (release 1.1): final database and full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-07,wfc_top,make signoff from a clean clone of a96e65f at 12 threads (release 1.1): routed with no marker; ECO on the own extraction (no hold buffer); hold ECO (6 buffers); full sign-off (SIGNOFF OPEN: mutants and drc open; --release SIGNOFF FAIL on those two),+11.6,0.0,+2.7 (FF every mode),0 (global route),0 markers (router); no open or short (signoff routing); 1185 DRC markers (M4.W.3; tool row),4759.0
+signoff-08,wfc_top,make signoff from a clean clone of dee5677 at 12 threads (top built with the rewritten partition views): routed with no marker; eco-top routing in two starts (DRT-1231); stopped at eco-fix-top (partition bus pin not found),,,,0 (global route),0 markers (router),
+signoff-09,wfc_lane,make signoff from a clean clone of 3c6e838 at 12 threads: final database and full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-09,wfc_top,make signoff from a clean clone of 3c6e838 at 12 threads (top built with the rewritten partition views): eco-top routing in two starts (DRT-1231); 16 ECO delay buffers; full sign-off (SIGNOFF OPEN: mutants and drc open); own flat timing FAIL (skew 103.7 ps at SS; hold -1.0 ps in shift and capture at FF),+28.8,0.0,+3.2 (FF every mode),0 (global route),0 markers (router); 1185 DRC markers (M4.W.3; tool row),4773.0

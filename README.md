@@ -48,9 +48,16 @@ The figures of this README come from run signoff-07 (`runs/signoff-07.rst`), a
 `make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit a96e65f in a
 clean clone with an empty `build/`, which built both levels from synthesis, ECO stages
 included, and ran both sign-offs and the own checks in 1 hour 25 minutes (02:35 to
-04:01). The commits after a96e65f change the partition's timing views and their
-read-backs (below), `doc/`, `runs/`, `signoff/pending` (a DRC retry) and the README; the
-rewritten views were not part of that run.
+04:01). The commits after a96e65f rewrite the partition's timing views and their
+read-backs (below), escape bus pins in the hold ECO's plan, and change `doc/`, `runs/`,
+`signoff/pending` (a DRC retry) and the README. Runs signoff-08 and signoff-09
+(`runs/signoff-09.rst`) built the top with the rewritten views: signoff-09 gave the same
+sign-off verdicts as release 1.1 (top setup +28.8 ps, hold +3.2 ps) but failed flat
+timing's own checks (skew 103.7 ps over 100 at SS, hold -1.0 ps in `shift` and `capture`
+at FF), and its `eco-top` routing needed a second start. Neither is a release. Since
+commit 04ff250 the top's flow reads the model writer's own views again, byte for byte
+those of release 1.1, while sign-off's reading of the top and the hand-off take the
+rewritten ones.
 
 The partition `wfc_lane` is signed off: its `signoff run` in that run gave SIGNOFF PASS
 with the locked limits (28 checks passed, its figures recorded), and `signoff run
