@@ -184,7 +184,8 @@ if {[llength $::block_gates] || [llength $::block_clock_pins] || [llength $::ear
 # partition's registers average 175 ps from a sharp edge and 206 ps behind the 200 ps slew of an ICGx1.
 proc block_insertion_delay {master slew} {
     foreach file $::env(SLOW_LIB_FILES) {
-        if {[file tail $file] ne "${master}_slow.lib"} {
+        # the block's slow view, or the model writer's own slow model that the top's flow reads (config.mk)
+        if {[file tail $file] ni [list ${master}_slow.lib ${master}_slow_model.lib]} {
             continue
         }
         set figure [file join [file dirname $file] ${master}_clock.txt]

@@ -221,7 +221,9 @@ a96e65f passed in 5.8 minutes (350 s) beside the partition's build at twelve thr
 one of e805eb6 in 7.2 minutes (432 s) beside the top's ECO of run signoff-07, and one of
 69bd5ea (release 1.1's records) in 7.0 minutes (417 s) with nothing beside it, and one
 of dee5677 (the clock pin model) in 6.1 minutes (368 s) beside a `make signoff` at twelve
-threads.
+threads, one of 7802952 (the views for stitched timing) in 5.7 minutes (339 s) and one of
+dfff441 (the top's flow on the writer's views again) in 5.8 minutes (350 s), each beside
+a `make signoff` at twelve threads.
 
 `make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
 (`final-top`, `eco-top`, `eco-fix-top`), each from the stage whose inputs changed, and stops at a
