@@ -45,3 +45,4 @@ signoff-07,wfc_top,make signoff from a clean clone of a96e65f at 12 threads (rel
 signoff-08,wfc_top,make signoff from a clean clone of dee5677 at 12 threads (top built with the rewritten partition views): routed with no marker; eco-top routing in two starts (DRT-1231); stopped at eco-fix-top (partition bus pin not found),,,,0 (global route),0 markers (router),
 signoff-09,wfc_lane,make signoff from a clean clone of 3c6e838 at 12 threads: final database and full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-09,wfc_top,make signoff from a clean clone of 3c6e838 at 12 threads (top built with the rewritten partition views): eco-top routing in two starts (DRT-1231); 16 ECO delay buffers; full sign-off (SIGNOFF OPEN: mutants and drc open); own flat timing FAIL (skew 103.7 ps at SS; hold -1.0 ps in shift and capture at FF),+28.8,0.0,+3.2 (FF every mode),0 (global route),0 markers (router); 1185 DRC markers (M4.W.3; tool row),4773.0
+signoff-10,wfc_top,make signoff of a clean clone of 6a8257a at 12 threads with signoff-09's partition placement kept by digest: routed with no marker after 19 passes; eco-top and eco-fix-top one routing start each (6 delay buffers); full sign-off (SIGNOFF OPEN: mutants and drc open); own checks PASS,+11.6,0.0,+0.6 (FF every mode; flat +1.2),0 (global route),0 markers (router); 1185 DRC markers (M4.W.3; tool row),4759

@@ -57,7 +57,10 @@ timing's own checks (skew 103.7 ps over 100 at SS, hold -1.0 ps in `shift` and `
 at FF), and its `eco-top` routing needed a second start. Neither is a release. Since
 commit 04ff250 the top's flow reads the model writer's own views again, byte for byte
 those of release 1.1, while sign-off's reading of the top and the hand-off take the
-rewritten ones.
+rewritten ones. Run signoff-10 (`runs/signoff-10.rst`, a clean clone of 6a8257a whose
+build kept signoff-09's partition placement by digest) rebuilt release 1.1's top pass for
+pass: each ECO routing in one start, the top SIGNOFF OPEN on mutants and drc alone (hold
++0.6 ps at FF with the rewritten views in sign-off's reading), the own checks all PASS.
 
 The partition `wfc_lane` is signed off: its `signoff run` in that run gave SIGNOFF PASS
 with the locked limits (28 checks passed, its figures recorded), and `signoff run
