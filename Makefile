@@ -41,7 +41,7 @@ CTS_INPUTS = flow/common/parasitics.tcl flow/common/clock_prepare.tcl flow/commo
 LATER_STAGES = clean_floorplan clean_place clean_cts clean_route clean_finish
 
 .PHONY: synth-lane floorplan-lane place-lane abstract-lane timing-lane check-floorplan-lane
-.PHONY: cts-lane route-lane final-lane chains-lane eco-lane
+.PHONY: cts-lane route-lane final-lane chains-lane eco-lane views-lane
 .PHONY: synth-top floorplan-top place-top timing-top check-floorplan-top cts-top route-top final-top eco-top eco-fix-top bump-sources
 .PHONY: eco-correlation
 .PHONY: ci-place clean-lane clean-top
@@ -119,11 +119,33 @@ $(VIEWS)/wfc_lane.lef: $(if $(wildcard $(LANE)/final.odb),$(LANE)/final.odb,$(LA
 	done; \
 	exit $$status)
 
+# The views follow the dates of their inputs, which the refresh of the partition's stages sets anew, so that a
+# changed view script once left the views of an older script in place (a copy of run signoff-07's build). Where
+# the digest of their inputs differs from the one kept beside the LEF, the views are removed and made again.
+VIEW_INPUTS = $(LANE)/final.odb constraints/wfc_lane/func.sdc flow/common/abstract.tcl flow/common/view_arcs.tcl \
+	flow/common/view_measure.tcl flow/common/view_tables.tcl flow/common/lane_wrapper.tcl flow/common/spef_ground.tcl \
+	flow/common/block_clock.tcl flow/common/block_gate_clock.tcl flow/common/setup.tcl Makefile
+views-lane:
+	if [ -f $(LANE)/final.odb ] && $(call stale,$(VIEWS)/wfc_lane.lef,$(VIEW_INPUTS)); then \
+		rm -f $(VIEWS)/wfc_lane.lef $(VIEWS)/wfc_lane_clock.txt $(VIEWS)/wfc_lane_gate_clock.txt; fi
+	$(MAKE) --no-print-directory $(VIEWS)/wfc_lane.lef
+	if [ -f $(LANE)/final.odb ]; then $(call stamp,$(VIEWS)/wfc_lane.lef,$(VIEW_INPUTS)); fi
+
 # the routed partition's mean clock insertion delay, which the top's clock stage adds at each partition's clock pin
 $(VIEWS)/wfc_lane_clock.txt: $(LANE)/final.odb constraints/wfc_lane/func.sdc flow/common/block_clock.tcl flow/common/setup.tcl
 	mkdir -p $(VIEWS)
 	$(call orfs,wfc_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/block_clock.tcl CORNERS= VIEWS_DIR=$(VIEWS) \
 		STAGE_DB=6_final.odb MODE_SDC=$(CURDIR)/constraints/wfc_lane/func.sdc RUN_LOG_NAME_STEM=block_clock CORNER=WC WFC_VIEW=slow
+	test -s $@
+
+# the same behind the top's lane clock gate, from the gate's clock input (flow/common/block_gate_clock.tcl)
+$(VIEWS)/wfc_lane_gate_clock.txt: $(LANE)/final.odb flow/common/block_gate_clock.tcl flow/common/lane_wrapper.tcl \
+		flow/common/spef_ground.tcl
+	mkdir -p $(VIEWS)
+	VIEW_NETLIST=$(LANE_RESULTS)/6_final.v VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) OUT=$@ \
+		sta -no_init -no_splash -threads 1 -exit flow/common/block_gate_clock.tcl > $(VIEWS)/wfc_lane_gate_clock.log 2>&1 \
+		|| { tail -5 $(VIEWS)/wfc_lane_gate_clock.log; rm -f $@; exit 1; }
+	grep '^block_gate_clock:' $(VIEWS)/wfc_lane_gate_clock.log
 	test -s $@
 
 check-floorplan-lane: place-lane
@@ -147,7 +169,7 @@ final-lane: route-lane
 	$(call orfs,wfc_lane) finish
 	cp -p $(LANE_RESULTS)/6_final.odb $(LANE)/final.odb
 	cp -p $(LANE_RESULTS)/6_final.gds $(LANE)/final.gds
-	$(MAKE) --no-print-directory chains-lane $(VIEWS)/wfc_lane.lef
+	$(MAKE) --no-print-directory chains-lane views-lane
 
 # ECO on the routed partition (flow/common/eco.tcl), then the flow's fill, report and GDS again; the do- steps
 # of the flow run without looking at the dates of the earlier stages. A routed database that is the ECO's own
@@ -161,7 +183,7 @@ eco-lane:
 	else echo "eco-lane: the routed database is the ECO's already"; fi
 	cp -p $(LANE_RESULTS)/6_final.odb $(LANE)/final.odb
 	cp -p $(LANE_RESULTS)/6_final.gds $(LANE)/final.gds
-	$(MAKE) --no-print-directory chains-lane $(VIEWS)/wfc_lane.lef
+	$(MAKE) --no-print-directory chains-lane views-lane
 
 # The same ECO on the routed top: design, setup and hold repair in the functional mode (the flow's constraints,
 # flow/wfc_top/flow.sdc), timed on the routed database's own extraction (ECO_SPEF, OpenRCX with the kit's rules),
@@ -314,8 +336,9 @@ synth-top: $(VIEWS)/wfc_lane.lef
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP)/synth.v
 
 # The partition's abstract counts among the top's floorplan inputs, since its pins and supply pins join the top,
-# and the database that synthesis leaves (1_synth.odb) holds the abstract that was read with it.
-TOP_PLACE_INPUTS = $(call PLACE_INPUTS,wfc_top) $(VIEWS)/wfc_lane.lef
+# and the database that synthesis leaves (1_synth.odb) holds the abstract that was read with it. So do the
+# partition's slow and fast views, which time the top's placement and repairs.
+TOP_PLACE_INPUTS = $(call PLACE_INPUTS,wfc_top) $(VIEWS)/wfc_lane.lef $(VIEWS)/wfc_lane_slow.lib $(VIEWS)/wfc_lane_fast.lib
 
 floorplan-top: synth-top
 	if $(call stale,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_PLACE_INPUTS)); then $(call orfs,wfc_top) $(LATER_STAGES); fi
@@ -338,14 +361,15 @@ LANE_CHAIN_LENGTHS = $$(awk '$$1 == "chain" {print $$6}' $(VIEWS)/wfc_lane_chain
 	$$(awk '$$1 == "chain" {print $$6}' $(VIEWS)/wfc_lane_chains.txt)
 
 # The top's clock stage counts each partition's insertion delay from the routed partition
-# ($(VIEWS)/wfc_lane_clock.txt), and is followed by a hold repair in each scan mode, one session a mode
+# ($(VIEWS)/wfc_lane_clock.txt, and behind its lane clock gate $(VIEWS)/wfc_lane_gate_clock.txt), and is followed by a hold repair in each scan mode, one session a mode
 # (flow/common/hold_mode.tcl), whose result the routing stage takes (4_cts.odb).
 TOP_HOLD_MODES := shift capture
-TOP_CTS_INPUTS = $(CTS_INPUTS) flow/common/hold_mode.tcl $(VIEWS)/wfc_lane_clock.txt $(TOP_RESULTS)/3_place.odb
+TOP_CTS_INPUTS = $(CTS_INPUTS) flow/common/hold_mode.tcl scripts/open_gates.tcl $(VIEWS)/wfc_lane_clock.txt $(VIEWS)/wfc_lane_gate_clock.txt \
+	$(TOP_RESULTS)/3_place.odb
 hold_session = $(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_mode.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1) \
-	HOLD_DB=4_1_cts.odb MODE_SDC=$(CURDIR)/constraints/wfc_top/$(1).sdc
+	HOLD_DB=4_1_cts.odb MODE_SDC=$(CURDIR)/constraints/wfc_top/$(1).sdc OPEN_GATES_TCL=$(CURDIR)/scripts/open_gates.tcl
 
-cts-top: place-top $(VIEWS)/wfc_lane_clock.txt
+cts-top: place-top $(VIEWS)/wfc_lane_clock.txt $(VIEWS)/wfc_lane_gate_clock.txt
 	if $(call stale,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS)); then \
 		$(call orfs,wfc_top) clean_cts clean_route clean_finish && \
 		$(call orfs,wfc_top) cts && \

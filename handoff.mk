@@ -142,6 +142,9 @@ handoff-check: handoff-views
 			$(handoff_openroad) scripts/handoff_check_netlist.tcl > $(HANDOFF)/reports/netlist_$$level.log 2>&1 || status=1; \
 		$(call handoff_result,netlist_$$level,2); \
 	done; \
+	CHECK_ODB=$(TOP)/final.odb CLOCK_BLOCKS=wfc_lane PORT_BUFFER_SKIP=test_mode \
+		$(handoff_openroad) scripts/check_port_buffers.tcl > $(HANDOFF)/reports/port_buffers.log 2>&1 || status=1; \
+	$(call handoff_result,port_buffers,2); \
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_LIBS="$(filter %.lib,$(HANDOFF_VIEWS))" \
 		$(handoff_sta) scripts/handoff_check_liberty.tcl > $(HANDOFF)/reports/liberty.log 2>&1 || status=1; \
 	$(call handoff_result,liberty,1); \

@@ -273,6 +273,17 @@ if {[llength $crossing]} {
         -group_path_count 5 -format end > $out/$mode.$corner.boundary.rpt
 }
 
+# The paths nearest their limit, with the clock paths that launch and capture them written out, for reading
+# which branches of the tree they run between (scripts/near_paths.py sums them up): setup under 15 ps at SS and
+# hold under 5 ps at FF, at most 40 endpoints each, one path an endpoint.
+if {$corner eq "slow"} {
+    report_checks -path_delay max -slack_max 15 -group_path_count 40 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {input_pin} -digits 1 > $out/$mode.$corner.near.rpt
+} else {
+    report_checks -path_delay min -slack_max 5 -group_path_count 40 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {input_pin} -digits 1 > $out/$mode.$corner.near.rpt
+}
+
 # Setup and hold across each partition pin and over the top's own endpoints in the modes that the partition's
 # views cover, which the hand-off check holds the views to (scripts/boundary_slack.tcl)
 if {$mode in {func mbist}} {
@@ -282,6 +293,9 @@ if {$mode in {func mbist}} {
         puts $channel "PIN $pin $figures"
     }
     puts $channel "TOP [top_slacks $lane_instances]"
+    dict for {kind figures} [top_kind_slacks $lane_instances] {
+        puts $channel "TOPKIND $kind $figures"
+    }
     dict for {clock reference} [port_references] {
         puts $channel "REF $clock [join $reference]"
     }

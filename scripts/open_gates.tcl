@@ -34,6 +34,9 @@ proc open_gates_measure {mode port {probe 1}} {
     }
     create_clock -name gate_probe -period 1000 [get_ports $port]
     set_propagated_clock [get_clocks gate_probe]
+    # arrivals are asked of the timing graph, which an OpenROAD session (flow/common/eco_fix_timing.tcl) has not
+    # built yet: a timing update builds it (without it the property crashed OpenROAD)
+    sta::worst_slack_cmd max
     foreach name $names {
         set input [get_pins $name/CLK]
         set output [get_pins $name/GCLK]

@@ -140,19 +140,38 @@ if {[llength $::block_gates] || [llength $::block_clock_pins] || [llength $::ear
             error "clock: no cell $::env(CLOCK_BLOCK_GATE) for the block clock gates"
         }
     }
+    # Each gate's clock input is fed through a chain of buffers at most CLOCK_BUFFER_DISTANCE apart, the last
+    # beside the gate. On one wire from the root buffer, in the top of run signoff-07 (release 1.1), the two
+    # gates furthest from the port saw a slew of 114 and 99 ps at SS where the two nearer ones, behind a delay
+    # buffer of the balance, saw 14 ps; their gates took 47 and 46 ps against 33, so that in flat timing their
+    # partitions came 11 to 15 ps after the other two, while the clock stage, on placement parasitics, had put
+    # them earliest. The partition's views take the gate's input slew at 14 ps (SS) too (VIEW_GATE_SLEWS in the
+    # Makefile).
+    set step [expr {$::env(CLOCK_BUFFER_DISTANCE) * $microns}]
     foreach {gate net} $::block_gates {
         set inst [$block findInst $gate]
         if {$gate_master ne ""} {
             puts "clock: $gate from [[$inst getMaster] getName] to [$gate_master getName]"
             $inst swapMaster $gate_master
         }
-        [$inst findITerm CLK] connect $early_net
+        set pin [$inst findITerm CLK]
+        lassign [$pin getAvgXY] found x y
+        set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        set count [expr {max(1, int(ceil(double($distance) / $step)))}]
+        set net $early_net
+        for {set stage 1} {$stage <= $count} {incr stage} {
+            set fraction [expr {double($stage) / $count}]
+            set net [clock_buffer clock_gate_[regsub -all {\W} $gate _]_$stage $net {} \
+                [expr {$root_x + $fraction * ($x - $root_x)}] [expr {$root_y + $fraction * ($y - $root_y)}]]
+        }
+        $pin connect $net
+        puts [format "clock: %s on the early branch through %d buffers over %.1f um, the last beside it" $gate $count \
+            [expr {$distance / $microns}]]
     }
     foreach {name net} $::block_clock_pins {
         [[$block findInst $name] findITerm clk] connect $early_net
     }
 
-    set step [expr {$::env(CLOCK_BUFFER_DISTANCE) * $microns}]
     set index 0
     foreach name $::early_pins {
         set pin [find_iterm $name]
@@ -182,13 +201,21 @@ if {[llength $::block_gates] || [llength $::block_clock_pins] || [llength $::ear
 # of slews beside the block's slow view; between two slews it is interpolated). The view's own clock tree paths
 # give only the earliest and the latest register: their middle, taken until run top-09, read 163 ps where the
 # partition's registers average 175 ps from a sharp edge and 206 ps behind the 200 ps slew of an ICGx1.
-proc block_insertion_delay {master slew} {
+#
+# Behind a clock gate, the figure counts from the gate's clock input instead (flow/common/block_gate_clock.tcl,
+# ${master}_gate_clock.txt, over the slew at that input): the gate drives the partition's clock pin through the
+# partition's port wire there, as in flat timing. Counted from the pin, with the gate's delay from the top's
+# timing against the view's lumped clock pin, the top built with the rewritten views had the partitions'
+# registers 13 to 33 ps later than the top's in flat timing at SS, where this stage had balanced them within
+# 4 ps; counted from the gate's input, the figure reads flat timing's mean arrival in each partition of that
+# top within 4 ps.
+proc block_insertion_delay {master slew {kind clock}} {
     foreach file $::env(SLOW_LIB_FILES) {
         # the block's slow view, or the model writer's own slow model that the top's flow reads (config.mk)
         if {[file tail $file] ni [list ${master}_slow.lib ${master}_slow_model.lib]} {
             continue
         }
-        set figure [file join [file dirname $file] ${master}_clock.txt]
+        set figure [file join [file dirname $file] ${master}_${kind}.txt]
         if {![file exists $figure]} {
             error "clock: no $figure (make it from the block's routed database with flow/common/block_clock.tcl)"
         }
@@ -293,7 +320,17 @@ if {[llength $::block_gates] || [llength $::early_pins]} {
     if {[info exists ::env(CLOCK_TEST_CASE)]} {
         set test_case $::env(CLOCK_TEST_CASE)
     }
+    # A group is early when it lies more than 0.6 of CLOCK_BALANCE_STEP before the latest group, and a top clock
+    # gate's group when it lies more than CLOCK_GATE_TOLERANCE (ps, the same unless given) before the top's
+    # registers. A tolerance under half the step lets a group that gets a buffer overshoot the others by more than
+    # the tolerance: at 10 ps for every group, one trial chased the whole tree 20 ps later.
     set tolerance [expr {$::env(CLOCK_BALANCE_STEP) * 0.6}]
+    set gate_tolerance $tolerance
+    if {[info exists ::env(CLOCK_GATE_TOLERANCE)] && $::env(CLOCK_GATE_TOLERANCE) ne ""} {
+        set gate_tolerance $::env(CLOCK_GATE_TOLERANCE)
+    }
+    puts "clock: groups more than $tolerance ps before the latest and top gates more than $gate_tolerance ps before\
+        the top's registers get a delay buffer"
 
     # The top's own clock gates (the index's, the configuration registers') hang on the register tree, which
     # the tree builder balances only coarsely: in run top-09 the index registers came 17 ps before the rest of
@@ -348,13 +385,14 @@ if {[llength $::block_gates] || [llength $::early_pins]} {
 
         foreach {gate net} $::block_gates {
             set gclk [[[$block findInst $gate] findITerm GCLK] getNet]
+            # the database's name, as the registers' clock pins are named above
+            set gate_clock "$gate/CLK"
             foreach iterm [$gclk getITerms] {
                 if {[[[$iterm getInst] getMaster] isBlock]} {
                     set inst [$iterm getInst]
-                    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-                    set arrival [clock_arrival $pin_name]
-                    set slew [get_property [get_pins $pin_name] slew_max_rise]
-                    lappend groups $gate [expr {$arrival + [block_insertion_delay [[$inst getMaster] getName] $slew]}]
+                    set arrival [clock_arrival $gate_clock]
+                    set slew [get_property [get_pins $gate_clock] slew_max_rise]
+                    lappend groups $gate [expr {$arrival + [block_insertion_delay [[$inst getMaster] getName] $slew gate_clock]}]
                 }
             }
         }
@@ -387,7 +425,7 @@ if {[llength $::block_gates] || [llength $::early_pins]} {
         set changed 0
         if {$round < $::env(CLOCK_BALANCE_ROUNDS)} {
             foreach {group arrival} $gate_groups {
-                if {$top - $arrival <= $tolerance} {
+                if {$top - $arrival <= $gate_tolerance} {
                     continue
                 }
                 incr changed

@@ -128,12 +128,41 @@ dict for {name pins} [net_pins $block] {
 }
 # A pin next to a new or moved cell can lose its access (DRT-1231 on the top, on a net that was not touched),
 # so the nets of the cells within ECO_NEIGHBOUR_UM of each such cell are routed again too.
+#
+# A cell that only changed to another threshold voltage of the same footprint (the same size and the same pin
+# shapes, such as OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_SL) keeps its place and the wires of its nets, which
+# still meet its pins. Routing those nets again only disturbed their neighbourhood: in runs signoff-08 and
+# signoff-09 and in the first build of the port buffers, the router's first pass then stopped on DRT-1231 at a
+# pin of an untouched start-time register 2.7 to 3.8 um from such swaps (doc/physical.rst, ECO routing).
+proc eco_footprint {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [$mterm getName] [lsort $boxes]
+    }
+    return $shapes
+}
 set changed {}
+set swapped 0
 dict for {name place} $places_after {
     if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-        lappend changed [$block findInst $name]
+        set inst [$block findInst $name]
+        if {[dict exists $places_before $name] && [lrange [dict get $places_before $name] 0 2] eq [lrange $place 0 2]} {
+            set before [[ord::get_db] findMaster [lindex [dict get $places_before $name] 3]]
+            if {$before ne "NULL" && [eco_footprint $before] eq [eco_footprint [$inst getMaster]]} {
+                incr swapped
+                continue
+            }
+        }
+        lappend changed $inst
     }
 }
+puts "eco: $swapped cells changed only their threshold voltage (same footprint) and keep their nets' wires"
 set moved [llength $changed]
 set reach [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? int($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron]) : 0}]
 set neighbours {}

@@ -109,6 +109,17 @@ foreach line [read_lines $::env(FIX_LIST)] {
         error "eco_fix: no single pin $name (from $::env(FIX_LIST))"
     }
     set iterm [sta::sta_to_db_pin $pin]
+    # A partition input behind its port buffer (flow/wfc_top/port_buffers.tcl) keeps the short net from that
+    # buffer, which is don't-touch: the delay buffers go before the port buffer instead.
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match port_buffer_* [[$driver getInst] getName]]} {
+            error "eco_fix: $name is on a don't-touch net that no port buffer drives"
+        }
+        set pin [get_pins [[$driver getInst] getName]/A]
+        set iterm [sta::sta_to_db_pin $pin]
+        puts "eco_fix: $name is behind [[$driver getInst] getName], whose input takes its delay buffers"
+    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
         set box [[$iterm getInst] getBBox]

@@ -60,11 +60,19 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $library/fakeram_256x64.lib
 read_liberty $library/fakeram_256x128.lib
-read_liberty [setting FIX_VIEWS]/wfc_lane_${corner}_model.lib
+read_liberty [setting FIX_VIEWS]/wfc_lane_${corner}.lib
 read_db $database
 read_spef $spef
+# In the test modes every clock gate is open, which OpenSTA times only through a generated clock on each gate
+# (scripts/open_gates.tcl), as flat timing does. Without them the registers behind the gates that test_mode holds
+# open went untimed here, and flat timing of run signoff-09 read hold -1.0 ps at u_merge/record_word_q[55] in
+# shift and capture at FF, from the index's gated registers, after this plan had passed.
+source [file join [file dirname [file normalize [info script]]] .. .. scripts open_gates.tcl]
+set gates [open_gates_measure $mode clk]
 set ::clock_tree_built 1
 read_sdc constraints/wfc_top/$mode.sdc
+set_propagated_clock [all_clocks]
+open_gates_create $gates
 set_propagated_clock [all_clocks]
 
 set channel [open $out w]

@@ -29,19 +29,18 @@ export SDC_FILE = $(FLOW_SDC)
 export TEST_CONTROLS = scan_en u_tap/test_mode*/QN
 
 VIEWS = $(PROJECT_DIR)/build/wfc_lane/views
-# The top's flow reads the model writer's own views (wfc_lane_CORNER_model.lib), as release 1.1 did. Built with
-# the rewritten views (run signoff-09), the top missed flat timing's skew (103.7 ps against 100 at SS) and
-# hold in shift and capture (-1.0 ps at FF), so it waits to be closed again with them. Sign-off's reading of
-# the top (signoff/wfc_top.toml) and the hand-off (doc/integration.rst) take the rewritten views.
+# The top's flow, sign-off's reading of the top (signoff/wfc_top.toml) and the hand-off read one model of the
+# partition: its views wfc_lane_CORNER.lib, whose arcs are measured on the routed partition's netlist and
+# extraction (doc/integration.rst, Partition timing views).
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(VIEWS)/wfc_lane.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow_model.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow.lib
 
 # the TAP registers stay off the chains
 export SCAN_EXCLUDE = u_tap/*
 
 # Scan: the top's own registers form nine chains on scan_in[32:24] and scan_out[32:24], stitched after global
 # placement like the partition's; the partitions' 24 chains are wired to scan_in[23:0] and scan_out[23:0].
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/wfc_top/global_placed.tcl
 export SCAN_CHAINS = 9
 export SCAN_PORT_OFFSET = 24
 export SCAN_CLOCK = clk
@@ -53,6 +52,12 @@ export SCAN_FIRST_STAGES = *_sync*/stage1*
 # stays within 4% of it (580 to 628 flops), inside the 5% limit.
 export SCAN_ORDER = nearest
 export SCAN_CHAIN_RANGE = 580 628
+
+# A buffer beside each signal pin of the partitions (flow/wfc_top/port_buffers.tcl, after the scan stitching), so
+# that the partition's views, which count each arc to a lumped load at the port, see the net they were measured
+# with. test_mode is held by case analysis in every mode.
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+export PORT_BUFFER_SKIP = test_mode
 
 # floorplan: outline, quarters and notch are derived in doc/physical.rst
 export DIE_AREA = 0 0 290.088 328.32
@@ -72,8 +77,8 @@ export PLACE_DENSITY = 0.55
 # clock tree and routing are repaired at the slow and the fast corner; the SRAMs have one typical view and
 # the partitions one view per corner
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow_model.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_fast_model.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(VIEWS)/wfc_lane_fast.lib
 
 # Clock tree: the SRAMs leave the clock net before the tree is built and then join the nearest leaf of the
 # register tree. Each partition stays behind its lane clock gate, whose clock input joins an early branch
@@ -95,6 +100,10 @@ export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 # each SRAM's clock pin on a buffer of its own beside its nearest leaf (flow/common/clock_repair.tcl), the leaf's own cell
 export CLOCK_SRAM_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_BALANCE_STEP = 20
+# The index's clock gate came 11.7 ps before the top's registers at the clock stage of run signoff-07, inside the
+# 12 ps that 0.6 of the step allowed, and its registers set the earliest arrival of flat timing (251.4 ps at SS,
+# 21 ps before the top's mean): a top gate more than 10 ps before the top's registers gets a buffer.
+export CLOCK_GATE_TOLERANCE = 10
 export CLOCK_BALANCE_ROUNDS = 8
 export HOLD_SLACK_MARGIN = 10
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
