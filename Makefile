@@ -364,10 +364,10 @@ LANE_CHAIN_LENGTHS = $$(awk '$$1 == "chain" {print $$6}' $(VIEWS)/wfc_lane_chain
 # ($(VIEWS)/wfc_lane_clock.txt, and behind its lane clock gate $(VIEWS)/wfc_lane_gate_clock.txt), and is followed by a hold repair in each scan mode, one session a mode
 # (flow/common/hold_mode.tcl), whose result the routing stage takes (4_cts.odb).
 TOP_HOLD_MODES := shift capture
-TOP_CTS_INPUTS = $(CTS_INPUTS) flow/common/hold_mode.tcl scripts/open_gates.tcl $(VIEWS)/wfc_lane_clock.txt $(VIEWS)/wfc_lane_gate_clock.txt \
+TOP_CTS_INPUTS = $(CTS_INPUTS) flow/common/hold_mode.tcl $(VIEWS)/wfc_lane_clock.txt $(VIEWS)/wfc_lane_gate_clock.txt \
 	$(TOP_RESULTS)/3_place.odb
 hold_session = $(call orfs,wfc_top) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_mode.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1) \
-	HOLD_DB=4_1_cts.odb MODE_SDC=$(CURDIR)/constraints/wfc_top/$(1).sdc OPEN_GATES_TCL=$(CURDIR)/scripts/open_gates.tcl
+	HOLD_DB=4_1_cts.odb MODE_SDC=$(CURDIR)/constraints/wfc_top/$(1).sdc
 
 cts-top: place-top $(VIEWS)/wfc_lane_clock.txt $(VIEWS)/wfc_lane_gate_clock.txt
 	if $(call stale,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS)); then \

@@ -6,7 +6,9 @@ working concrete cases through it. Each finding below was fixed in the
 specification, and each has a test or run that covers it. A second reading of the
 plan added the cases C1 to C4. The cases R12 to R14 came from reading the first full
 pass of the top (run top-08) against the requirements and the plan, and changed the
-plan after it. The column *Covered by* names the testbench run (``+test=NAME`` of
+plan after it. R15 came from the top's build on the partition's rewritten views
+(runs signoff-09 and top-13), which the top's flow, sign-off and hand-off had not read
+alike. The column *Covered by* names the testbench run (``+test=NAME`` of
 ``tb/wfc_top_tb.sv``), the model test (``model/test_model.py``), or the flow run or
 check that shows the case.
 
@@ -79,6 +81,17 @@ R14    low       The plan gave the top 13,000 cells of its own.   Planned size c
                  them the timebase's 2,048-bit start-time store   bars 1.5 times the plan                          30,394
                  and the merge, and the size check passed it
                  against the limits' 26,000
+R15    medium    The top was built on one model of the            One model from floorplan to hand-off: the        ``make handoff`` reads the views back
+                 partition (the model writer's views, 22.3 ps     partition's views ``wfc_lane_CORNER.lib`` in     against flat timing at every partition pin
+                 optimistic on boundary hold at SS) and signed    the top's flow, sign-off and the hand-off; a     (2 ps) and checks the port buffers
+                 off and handed off on another (the rewritten     buffer beside each partition pin, so that the    (``scripts/check_port_buffers.tcl``);
+                 views). Built on the rewritten views (run        views' lumped port loads hold; the partitions    ``scripts/flat_timing.tcl`` fails on skew
+                 signoff-09), flat timing read skew 103.7 ps at   counted from their gates' clock inputs in the    over 100 ps and on negative hold in any
+                 SS and hold -1.0 ps in ``shift`` and             clock stage, the gates fed by buffers of their   mode; the hold ECO's plan reads the same
+                 ``capture`` at FF after sign-off had passed,     own; the open clock gates timed in the scan      figure as flat timing (``u_merge/
+                 and the views read setup up to 11.5 ps           modes' hold repairs as in flat timing            record_word_q[47]``, -2.13 ps in run
+                 optimistic at partition outputs into long top                                                     top-13). Run signoff-11 (release 1.2)
+                 nets
 =====  ========  ===============================================  ===============================================  ==========================================
 
 The overflow of a 41-bit signed dtime needs a pause of about 17 minutes of core

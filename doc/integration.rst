@@ -96,6 +96,45 @@ partition's fast view with its 10 fF, 195.4 against 182.4 ps at ``blk_data[40]``
 the database of run lane-13). The top's models hold no budget and no OCV, which the
 constraints of the chip supply.
 
+One model of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow, sign-off's reading of the top and the hand-off read the same partition
+views, ``wfc_lane_CORNER.lib`` (below), the views without stitching:
+
+================================  ==================================================================
+Step                              What it reads, and the figures it rests on
+================================  ==================================================================
+top's flow (``make final-top``)   ``wfc_lane_slow.lib`` and ``wfc_lane_fast.lib`` at placement, the
+                                  clock stage and routing (``flow/wfc_top/config.mk``), with the
+                                  top's own nets estimated; the clock stage counts each partition's
+                                  clock from its gate's input with the insertion delay of the routed
+                                  partition (``wfc_lane_gate_clock.txt``, Physical design)
+ECO stages (``make eco-top``,     the same views with the top's own extraction (OpenRCX with the kit's
+``make eco-fix-top``)             rules), in ``func`` (``eco-top``) and in every mode
+                                  (``eco-fix-top``), the clock gates that a test mode holds open
+                                  timed by generated clocks as in flat timing
+``signoff run`` of the top        the same views (``[[macro]]`` of ``signoff/wfc_top.toml``), with
+                                  ``signoff``'s own extraction of the top
+hand-off                          the same views as ``lib/wfc_lane_CORNER.lib``, read back against
+                                  flat timing of both netlists at every partition pin
+================================  ==================================================================
+
+The views without stitching were chosen because every step can read them: the flow
+estimates the top's nets before routing and has no SPEF to stitch into, and ``signoff``
+times the top on its own extraction, which it does not stitch. They hold where each
+partition pin drives or is driven by a short net, since each arc counts to a lumped load
+at the port. The top therefore puts a buffer beside every signal pin of every partition
+(``flow/wfc_top/port_buffers.tcl``: a ``BUFx4f_ASAP7_75t_L`` within a few microns,
+alone on the pin's net; ``test_mode`` aside, which case analysis holds), and
+``make handoff`` checks it (``scripts/check_port_buffers.tcl``, 10 um at most). Without
+the buffers, on release 1.1's top, the views read setup up to 3.3 ps (SS) and 11.5 ps (FF)
+optimistic at ``u_lane3/bist_done``, whose port wire ran on into a long top net; with
+them, on the top of run top-13, every boundary figure lies within 1.7 ps of flat timing.
+A chip that reuses the partition elsewhere keeps the views' figures only with such a
+buffer at each pin. The views for stitched timing stay in the hand-off for a chip team
+that times the top with the partition's port wires stitched into its own SPEF.
+
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -450,7 +450,14 @@ At the top the tree is built the same way, with two more settings:
   clock pin (``clock_early``), fed from the port ahead of the tree's root, drives the
   four gates. The gate drives the partition's clock root, so it is sized up from the
   RTL's ICGx1 to ``CLOCK_BLOCK_GATE`` (ICGx4): in run top-09 the ICGx1 gave the
-  partition's clock pin a slew of 200 ps (flat timing), and took about 105 ps.
+  partition's clock pin a slew of 200 ps (flat timing), and took about 105 ps. Each
+  gate's clock input is fed through buffers at most 60 um apart, the last beside the
+  gate (``clock_gate_*``). On one wire from ``clock_early``, the two gates furthest
+  from the port saw a slew of 114 and 99 ps at SS in release 1.1's top and took 47 and
+  46 ps where the nearer two took 33 ps; in run top-13 lane 0's single buffer, 89 um
+  from the root buffer, took its clock 15 ps after lanes 1 and 2 in flat timing, more
+  than the placement parasitics showed. The partition's views assume the slew of such
+  a buffer at the gate's input (14 ps at SS).
 * The test clock multiplexer's clock input (``u_reg_clock_mux``) also leaves the
   clock net and joins the early branch through buffers 60 um apart. In the scan modes
   the multiplexer gives the register port's flops ``clk``, and their own tree, built
@@ -458,29 +465,52 @@ At the top the tree is built the same way, with two more settings:
   input to the register tree's leaves with twelve buffers, and the register port's
   flops were clocked 600 ps late in shift (run top-08).
 * After the tree the groups are balanced at the slow corner with placement
-  parasitics: the top's registers, each partition (arrival at its pin plus its
-  insertion delay) and the register port's flops with the test clock selected. A
-  group that is early by more than 12 ps gets one more BUFx4f ahead of it (about
-  17 ps), the top's registers at the root of their tree, for up to eight rounds.
+  parasitics: the top's registers, each partition (arrival at its gate's clock input
+  plus the insertion delay behind the gate) and the register port's flops with the
+  test clock selected. A group that is early by more than 12 ps (0.6 of the 20 ps
+  step) gets one more BUFx4f ahead of it (about 17 ps), the top's registers at the
+  root of their tree, for up to eight rounds. With 10 ps for every group (run top-13),
+  a group that got a buffer overshot the others by more than the tolerance and the
+  root buffer followed, which chased the whole tree about 20 ps later.
 * A partition's insertion delay is the mean late arrival at its register and SRAM
-  clock pins, from its clock pin, measured on the routed partition with its
-  extracted parasitics for slews of 0 to 300 ps at the pin
-  (``flow/common/block_clock.tcl``, ``make build/wfc_lane/views/wfc_lane_clock.txt``)
-  and read at the slew that the top's placement gives the pin. On run lane-13 it
-  reads 174.8 ps from a sharp edge and 205.7 ps at a 200 ps slew. Until run top-09 it
-  was taken as the middle of the slow view's shortest and longest clock tree paths
-  (163 ps), and flat timing of run top-09 then put the partitions' registers 49 ps
+  clock pins, measured on the routed partition with its extracted parasitics. Behind a
+  lane clock gate it counts from the gate's clock input, with a gate of the top's cell
+  driving the partition's clock pin through the partition's port wire, for slews of 0
+  to 240 ps at the gate's input (``flow/common/block_gate_clock.tcl``, ``make
+  build/wfc_lane/views/wfc_lane_gate_clock.txt``): on release 1.1's partition 215.2 ps
+  from a sharp edge and 216.8 ps at 10 ps. On the top of run top-13 it gives each
+  partition's mean late arrival within 2.3 to 3.8 ps of flat timing from the gate's
+  arrival. Until run top-13 the figure counted from the partition's clock pin
+  (``flow/common/block_clock.tcl``, ``wfc_lane_clock.txt``, 174.8 ps from a sharp edge
+  and 205.7 ps at a 200 ps slew), added to the gate's output arrival from the top's
+  timing against the view's lumped clock pin: with the rewritten views that arrival
+  read about 12 ps early, and flat timing of run top-13 put the partitions' registers
+  13 to 33 ps after the top's where the clock stage had balanced them within 4 ps.
+  Before run top-09 the figure was the middle of the slow view's shortest and longest
+  clock tree paths (163 ps), and flat timing then put the partitions' registers 49 ps
   after the top's on average.
 * The top's own clock gates (the index's and the configuration registers') are
   groups of their own, balanced against the top's ungated registers with a buffer
-  ahead of the gate's clock input; a buffer at the root delays them too, so they
-  follow the top's group rather than the latest. In run top-09 the index registers
-  came 17 ps before the rest of the top and held the earliest arrival of the chip.
+  ahead of the gate's clock input when they are more than 10 ps early
+  (``CLOCK_GATE_TOLERANCE``); a buffer at the root delays them too, so they follow the
+  top's group rather than the latest. In run top-09 the index registers came 17 ps
+  before the rest of the top and held the earliest arrival of the chip, and in release
+  1.1 the index's gate came 11.7 ps early at the clock stage, inside the 12 ps then
+  allowed, and its registers held the earliest arrival of flat timing again (251.4 ps
+  at SS, 21 ps before the top's mean).
 * The scan modes' own hold misses (the tester's inputs into the register port, and
   ``rst_n`` into the core reset synchroniser, which only the shift and capture
   constraints time) are repaired after the clock stage in one session for each of
   ``shift`` and ``capture`` with that mode's constraints alone
-  (``flow/common/hold_mode.tcl``); the routing stage starts from the result.
+  (``flow/common/hold_mode.tcl``); the routing stage starts from the result. OpenSTA
+  passes no edge through a clock gate that case analysis holds open, so those sessions
+  leave the gated registers' paths untimed; the hold ECO times them on the routed top
+  (``flow/common/eco_fix_timing.tcl``, with a generated clock on each open gate as flat
+  timing has, ``scripts/open_gates.tcl``). The generated clocks are not used here: a
+  session with both corners loaded gives a generated clock's source latency the slow
+  corner's arrival at the fast one too (the gates' delays measured there ran from 14 ps
+  at FF to 30 ps at SS), and in run top-14 the ``shift`` session then read hold -96.2 ps
+  on scan stitches into the register port and put in 850 buffers.
 * Test controls (``scan_en`` and the TAP's ``test_mode`` register) are freed for hold
   repair by their pins as well as their ports.
 
@@ -646,14 +676,27 @@ legalised. The nets whose pins changed, those of new, moved or resized cells, an
 that the router's last report marks, lose their wires and are routed again in a session
 of their own (``flow/common/eco_route.tcl``). Where the router stops on a pin without
 an access point (DRT-1231), the nets of that pin's cell are routed again too, and when
-one cell stops it twice, every signal net is routed again along its guides.
+one cell stops it twice, every signal net is routed again along its guides. A cell that
+the repair only moved to another threshold voltage of the same footprint keeps its
+place and the wires of its nets, which still meet its pins.
 Releases 1.0 and 1.1 differ here: release 1.0's ``eco-top`` needed three starts, release
 1.1's one. Runs signoff-08 and signoff-09, whose top was built with the rewritten
 partition views, needed two: the router stopped in its first optimization pass on
 ``u_timebase/start_time[4][2]``'s SI, a pin whose nets the ECO had not touched and whose
 nearest changed cell lay 2.7 um away (``runs/signoff-09.rst``). The retry routed clean.
-No cause in the layout was found; the stop matches the router's known failure on a pin
-whose access point its pin-access step had found.
+Run top-13 stopped the same way at the SE pin of ``u_timebase/start_time[3][2]``, in the
+same column of the start-time store. The router raises DRT-1231 where a worker takes in
+a pin because a wire of its net ends on the pin inside the worker's region while none of
+the pin's access points lies in the worker's routing box. That pin's M2 shape starts
+5 nm left of a boundary of the first pass's workers (x = 143.640 um, seven g-cells of
+0.57 um from the origin) and its access point lies 9 nm right of it. Its nets kept their
+wires; the only cells changed within 8 um were three threshold swaps of the same
+footprint, 3.8 to 6.4 um away, whose nets the ECO then routed again, and in signoff-08
+and -09 the nearest changed cell was a threshold swap as well. 8,341 of the 115,932
+signal pins on routed nets cross a boundary of the first pass, so the geometry alone does
+not single the pin out: the stop needs its net to be routed again there, which the
+rerouted neighbours brought about. Threshold swaps therefore keep their nets' wires
+(``flow/common/eco.tcl``), and the retry stays as a guard (``runs/top-13.rst``).
 
 ``make eco-fix-top`` then extracts the ECO's result and times hold at FF in every mode,
 one corner and one mode a session as sign-off does (``flow/common/eco_fix_plan.py``). It

@@ -15,14 +15,9 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 estimate_parasitics -placement
 
-# port budgets count from the built tree's mean arrival; the clock gates that the mode holds open get generated
-# clocks, so that their registers are timed as in flat timing and sign-off (scripts/open_gates.tcl)
-source $::env(OPEN_GATES_TCL)
-set gates [open_gates_measure [file rootname [file tail $::env(MODE_SDC)]] $::env(CLOCK_PORT)]
+# port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-open_gates_create $gates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
