@@ -171,7 +171,14 @@ Ports                                  Edge                          Place
 
 Lane, clock and reset pins lie inside the rectangular die, on the edges of the notch,
 and are placed by location. Lane 3 runs about 85 um down the boundary of the
-lower-right quarter to ``u_lane3``.
+lower-right quarter to ``u_lane3``. The pins of the horizontal edge are M5 shapes on
+the tracks, and the top's M5 supply straps end 66 nm short of that edge; a pin keeps
+0.1 um from every strap of its layer, its end included, and its row moves on by whole
+steps past them (``flow/wfc_top/pins.tcl``). In run top-14 the pin of
+``s_axis3_tdata[10]`` stood over a VDD strap's end, and the router left six markers
+there (M4 and M5 spacing, end-of-line and V4 cut spacing) through the main routing and
+both ECO routings. The rows of lanes 2 and 3 now move on by two and four steps, and
+``rst_n`` by one.
 
 Routing and supply
 ~~~~~~~~~~~~~~~~~~

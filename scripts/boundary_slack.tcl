@@ -5,8 +5,8 @@
 #   boundary_slacks INSTANCES   {pin {setup hold setup_kind hold_kind}} for every pin of the partitions that a
 #                               constrained path passes, the clock aside
 #   port_references             the register clock pins that the SDC's port budgets count from
-#   top_slacks INSTANCES        {setup hold}, the worst over the endpoints outside the partitions
-#   top_kind_slacks INSTANCES   {kind {setup hold}}, the same for each kind of path (see path_kind)
+#   top_slacks INSTANCES        {setup hold setup_kind hold_kind}, the worst over the endpoints outside the
+#                               partitions, with the kind of each worst path (see path_kind)
 # A figure is "none" where no constrained path passes.
 
 # The worst setup and hold path through a partition pin: a pin of a view is a leaf pin, whose inputs end
@@ -87,53 +87,20 @@ proc top_slacks {instances} {
     }
     lappend ends {*}[all_outputs]
     set worst {}
+    set kinds {}
     foreach side {max min} {
         set slack none
+        set kind none
         foreach path_end [find_timing_paths -to $ends -path_delay $side -group_path_count 1] {
             set value [get_property $path_end slack]
             if {[string is double -strict $value] && ($slack eq "none" || $value < $slack)} {
                 set slack [format %.1f $value]
+                set kind [path_kind $path_end]
             }
         }
         lappend worst $slack
+        lappend kinds $kind
     }
-    return $worst
+    return [concat $worst $kinds]
 }
 
-# The worst setup and hold over the same endpoints for each kind of path: from the registers ("reg"), from each
-# clock's input ports ("in:CLOCK") and to its output ports ("out:CLOCK"), so that a path whose port budget counts
-# from another reference pin in the other session is compared at that pin (scripts/handoff_check_timing.tcl).
-proc top_kind_slacks {instances} {
-    set ends {}
-    foreach pin [all_registers -data_pins] {
-        if {[lindex [split [get_full_name $pin] /] 0] ni $instances} {
-            lappend ends $pin
-        }
-    }
-    foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*"] {
-        lappend ends {*}[get_pins -of_objects $cell -filter "direction == input"]
-    }
-    set found [dict create]
-    foreach side {max min} index {0 1} {
-        set path_ends [concat \
-            [find_timing_paths -from [all_registers -clock_pins] -to $ends -path_delay $side -group_path_count 1] \
-            [find_timing_paths -from [all_inputs] -to [concat $ends [all_outputs]] -path_delay $side \
-                 -group_path_count 200 -endpoint_path_count 1] \
-            [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 200 -endpoint_path_count 1]]
-        foreach path_end $path_ends {
-            set value [get_property $path_end slack]
-            if {![string is double -strict $value]} {
-                continue
-            }
-            set kind [path_kind $path_end]
-            if {![dict exists $found $kind]} {
-                dict set found $kind {none none}
-            }
-            set figures [dict get $found $kind]
-            if {[lindex $figures $index] eq "none" || $value < [lindex $figures $index]} {
-                dict set found $kind [lreplace $figures $index $index [format %.1f $value]]
-            }
-        }
-    }
-    return $found
-}

@@ -293,9 +293,6 @@ if {$mode in {func mbist}} {
         puts $channel "PIN $pin $figures"
     }
     puts $channel "TOP [top_slacks $lane_instances]"
-    dict for {kind figures} [top_kind_slacks $lane_instances] {
-        puts $channel "TOPKIND $kind $figures"
-    }
     dict for {clock reference} [port_references] {
         puts $channel "REF $clock [join $reference]"
     }

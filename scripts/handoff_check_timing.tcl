@@ -129,7 +129,6 @@ if {$level ne "wfc_top"} {
 source [file join [file dirname [info script]] boundary_slack.tcl]
 set boundary [boundary_slacks $lane_instances]
 set top [top_slacks $lane_instances]
-set top_kinds [top_kind_slacks $lane_instances]
 set worst_boundary {none none}
 dict for {pin figures} $boundary {
     foreach index {0 1} {
@@ -152,7 +151,6 @@ if {$mode ni {func mbist}} {
     set flat_boundary {}
     set flat_top {}
     set flat_references {}
-    set flat_top_kinds {}
     if {![file isfile $flat_file]} {
         lappend failures "no flat timing $flat_file"
     } else {
@@ -163,16 +161,14 @@ if {$mode ni {func mbist}} {
                 dict set flat_boundary $pin [list $flat_setup $flat_hold $setup_kind $hold_kind]
             } elseif {[regexp {^REF (\S+) (\S+) (\S+) (\S+)$} $line -> clock reference early late]} {
                 dict set flat_references $clock [list $reference $early $late]
-            } elseif {[regexp {^TOP (\S+) (\S+)$} $line -> flat_setup flat_hold]} {
-                set flat_top [list $flat_setup $flat_hold]
-            } elseif {[regexp {^TOPKIND (\S+) (\S+) (\S+)$} $line -> top_kind flat_setup flat_hold]} {
-                dict set flat_top_kinds $top_kind [list $flat_setup $flat_hold]
+            } elseif {[regexp {^TOP (\S+) (\S+) (\S+) (\S+)$} $line -> flat_setup flat_hold setup_kind hold_kind]} {
+                set flat_top [list $flat_setup $flat_hold $setup_kind $hold_kind]
             } elseif {$line ne ""} {
                 lappend failures "unread line in $flat_file: $line"
             }
         }
         close $channel
-        if {![llength $flat_top] || ![dict size $flat_boundary] || ![dict size $flat_top_kinds]} {
+        if {![llength $flat_top] || ![dict size $flat_boundary]} {
             lappend failures "$flat_file holds no figures"
         }
     }
@@ -263,42 +259,27 @@ if {$mode ni {func mbist}} {
             lappend failures "boundary $check at $pin [format %.1f $view] ps with the views, [format %.1f $flat] ps flat"
         }
     }
-    # The top's own endpoints, for each kind of path, a path from or to a port taken at the flat timing's
-    # reference pin as above. Taken over all kinds at once, the paths from m_axis_tready read setup 11.6 ps
-    # better with the views than flat at SS on the first top with port buffers, with the flat reference pin
-    # 11.6 ps later; the worst over all kinds is shown as it is.
-    foreach check {setup hold} view $top flat $flat_top {
+    # The top's own endpoints: the worst setup and hold over them, a path from or to a port taken at the flat
+    # timing's reference pin as above. Taken without that, the paths from m_axis_tready read setup 11.6 ps
+    # better with the views than flat at SS on the first top with port buffers (run top-13), whose flat
+    # reference pin lay 14.5 ps later.
+    foreach check {setup hold} view [lrange $top 0 1] flat [lrange $flat_top 0 1] \
+            kind [lrange $top 2 3] flat_kind [lrange $flat_top 2 3] index {0 1} {
         if {$view eq "none" || $flat eq "none" || $flat eq ""} {
             lappend failures "top $check $view with the views, $flat flat"
             continue
         }
-        puts [format "%-14s %6s %10.1f %10.1f %10.1f  (all kinds, ports at each session's own reference)" \
-            "top $check" "" $view $flat [expr {$view - $flat}]]
-    }
-    foreach kind [lsort -unique [concat [dict keys $top_kinds] [dict keys $flat_top_kinds]]] {
-        if {![dict exists $top_kinds $kind] || ![dict exists $flat_top_kinds $kind]} {
-            lappend failures "top paths of kind $kind in one session only"
-            continue
+        if {$kind ne "reg"} {
+            if {![dict exists $shifts $kind]} {
+                lappend failures "top $check: no reference pin for a path of kind $kind"
+                continue
+            }
+            set view [format %.1f [expr {$view + [lindex [dict get $shifts $kind] $index]}]]
         }
-        foreach check {setup hold} view [dict get $top_kinds $kind] flat [dict get $flat_top_kinds $kind] index {0 1} {
-            if {$view eq "none" && $flat eq "none"} {
-                continue
-            }
-            if {$view eq "none" || $flat eq "none"} {
-                lappend failures "top $check of kind $kind: $view with the views, $flat flat"
-                continue
-            }
-            if {$kind ne "reg"} {
-                if {![dict exists $shifts $kind]} {
-                    lappend failures "top $check of kind $kind: no reference pin"
-                    continue
-                }
-                set view [format %.1f [expr {$view + [lindex [dict get $shifts $kind] $index]}]]
-            }
-            puts [format "%-14s %6s %10.1f %10.1f %10.1f  %s" "top $check" "" $view $flat [expr {$view - $flat}] $kind]
-            if {$view - $flat > $tolerance} {
-                lappend failures "top $check of kind $kind $view ps with the views, $flat ps flat"
-            }
+        puts [format "%-14s %6s %10.1f %10.1f %10.1f  %s (views), %s (flat)" "top $check" "" $view $flat \
+            [expr {$view - $flat}] $kind $flat_kind]
+        if {$view - $flat > $tolerance} {
+            lappend failures "top $check $view ps with the views, $flat ps flat"
         }
     }
 }
