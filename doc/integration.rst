@@ -455,10 +455,19 @@ named cell.
 A chip team that times the top with the partition as a model should therefore read the
 views for stitched timing with the top's SPEF stitched: ``wfc_lane_CORNER_stitched.lib``
 and ``spef/wfc_top_CORNER_stitched.spef``, or ``scripts/stitch_spef.py`` run on its own
-extraction of the top. The views without stitching, which the top's flow reads, hold
+extraction of the top. On release 1.1's databases the views without stitching held
 every boundary hold within 2.0 ps of flat timing but read setup up to 3.3 ps (SS) and
-11.5 ps (FF) optimistic at outputs with long port wires into long top nets; their
-read-back stays in ``make handoff`` and fails there.
+11.5 ps (FF) optimistic at outputs with long port wires into long top nets, and their
+read-back failed. Since the top puts a buffer beside every partition pin (One model of
+the partition, above), each pin's net is short, as the views assume: on the top of run
+top-14 the views without stitching read every boundary figure within 1.7 ps of flat
+timing and the top's own figures within 1.9 ps, the stitched views within 0.4 ps, and
+every read-back of ``make handoff`` passed (``runs/top-14.rst``). The top's own worst
+setup and hold are taken at the flat timing's reference pin where their worst path
+starts or ends at a port, as the boundary figures are: without that, the paths from
+``m_axis_tready`` read setup 11.6 ps better with the views on the top of run top-13,
+whose flat reference pin lay 14.5 ps later. Release 1.2's read-back is in
+``runs/signoff-11.rst``.
 
 The top's test-mode Liberty was first written with the generated clocks of the flat
 timing on the open gates. Run on top-11's routed database (with top-11's parasitics
@@ -538,7 +547,9 @@ inner corner, next to the clock pins of all four partitions. The clock stage fee
 each partition through its lane clock gate from an early branch of the port's net
 (in run top-08 the branch bypassed the gates), and each partition has its own tree
 of about 187 ps at SS on average behind its clock pin, at the 47 ps slew that its
-ICGx4 lane gate gives (``build/wfc_lane/views/wfc_lane_clock.txt``, run lane-13).
+ICGx4 lane gate gives (``build/wfc_lane/views/wfc_lane_clock.txt``, run lane-13), or
+about 217 ps from the gate's clock input (``wfc_lane_gate_clock.txt``), which the clock
+stage balances against the top's registers.
 In run top-10 the mean clock arrival at the top's port registers is 296 ps at SS and
 192 ps at FF (signoff's ``clock_latency_ns``). The Liberty models include these
 insertion delays in their arcs, so the chip's tree ends at the ``clk`` pin.
@@ -623,10 +634,10 @@ the kit at that corner and the SRAMs' typical view.
   trees and parasitics.
 * With the partition's views: ``verilog/wfc_top.v``, ``lib/wfc_lane_CORNER_stitched.lib``
   for the four partitions, ``spef/wfc_top_CORNER_stitched.spef`` and
-  ``sdc/wfc_top/MODE.sdc`` (within 1.1 ps of flat timing at every partition pin on
-  release 1.1's databases), or ``lib/wfc_lane_CORNER.lib`` with
-  ``spef/wfc_top_CORNER.spef`` where the SPEF cannot be stitched (setup at some outputs
-  up to 11.5 ps optimistic, Partition timing views).
+  ``sdc/wfc_top/MODE.sdc``, or ``lib/wfc_lane_CORNER.lib`` with
+  ``spef/wfc_top_CORNER.spef``, the views that the top was built and signed off with.
+  Both read every partition pin within 2 ps of flat timing on this top, whose port
+  buffers keep each pin's net short (Partition timing views).
   The partition's models are of the ``func`` mode (``test_mode`` and ``scan_en``
   low), so they stand for the partitions in ``func`` and ``mbist`` only. In
   ``mbist`` and the scan modes every clock gate is open; OpenSTA passes no clock
@@ -656,8 +667,8 @@ integration. The Test chapter gives the procedures.
 Known misses
 ------------
 
-The block is not signed off. Run signoff-06, a clean-checkout ``make signoff`` of
-commit b2b2eee that built both levels from synthesis, gives these results. The
+The block is not signed off. Run signoff-11 (release 1.2, a clean-checkout ``make
+signoff`` of commit b9e716e, ``runs/signoff-11.rst``) gives these results. The
 partition passes sign-off, also with the release bars. The top's full ``signoff run``
 gives SIGNOFF OPEN: 27 checks pass and two stand open in ``signoff/pending`` with their
 figures:
@@ -665,14 +676,15 @@ figures:
 * the top's mutants (``wfc_top:mutants``), 25 of 30 against a bar of 26, whose five
   survivors show at no port;
 * the DRC run of the top, whose deck draws no pins for the SRAMs inside the
-  partitions, a fault of the check (``wfc_top:drc``); the deck with the SRAM pins drawn
-  (``scripts/drc_sram_pins.sh``) finds no marker of that rule on the same GDS.
+  partitions, a fault of the check (``wfc_top:drc``, 1,139 markers of M4.W.3 in the
+  windows drawn); the deck with the SRAM pins drawn (``scripts/drc_sram_pins.sh``)
+  finds no marker of that rule on the same GDS.
 
-In that run slack passes on every endpoint in every mode at SS and FF (setup
-+15.9 ps, hold +9.2 ps), routing has no marker, open or short, LVS passes and every
-net is extracted. Flat timing of both levels passes: setup +15.9 ps at SS, hold
-+5.6 ps at FF, skew across the hierarchy 90.4 ps at SS and 73.5 ps at FF in every
-mode, hold across the partition boundaries +9.3 ps at FF.
+In that run slack passes on every endpoint in every mode at SS and FF (setup +5.5 ps,
+hold +2.5 ps), routing has no marker, open or short, LVS passes and every net is
+extracted. Flat timing of both levels passes: setup +5.5 ps at SS, hold +2.5 ps at FF,
+skew across the hierarchy 88.2 ps at SS and 66.6 ps at FF in every mode, hold across the
+partition boundaries +17.4 ps at FF.
 
 For integration:
 
@@ -681,13 +693,16 @@ For integration:
   164.160 um right of x = 145.044 um), so the block's own wires keep the M2 and M3
   spacing to the notch edge; shapes of the neighbour in the notch may come up to the
   edge. The LEF obstructs the whole L, the strips included.
-* The partition's timing views carry the derates and the early arrival of every arc
-  and match the partition's netlist within 0.8 ps, but at the top they read hold
-  across the boundary up to 12.6 ps better than flat timing (SS, ``scan_out``), because
-  the clock pin's capacitance is lumped and its falling edge has its own slew (see
-  Read-backs). Time the chip's paths into and out of the partitions flat, or keep that
-  margin.
+* The partition's views hold at the top only with a buffer beside each partition pin,
+  as this top has (One model of the partition). Read back on release 1.2's databases,
+  the views without stitching give every partition pin within 2 ps of flat timing, and
+  so do the views for stitched timing with the top's SPEF stitched (``runs/signoff-11.rst``).
+* The skew across the hierarchy (88.2 ps at SS against 100 ps) is now set by the top's
+  own register tree and the partitions' page SRAMs; about 46 ps of it is the 5% early
+  and late derates on some 300 ps of insertion delay.
 * The SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
 
-``make handoff`` on run signoff-06's final databases wrote every view and passed every
-read-back (``runs/signoff-06.rst``).
+``make handoff`` on run signoff-11's final databases wrote every view and passed every read-back: the
+views without stitching within 1.3 ps of flat timing at every partition pin, the views for
+stitched timing within 0.2 ps, the top's own endpoints within 0.1 ps
+(``runs/signoff-11.rst``).

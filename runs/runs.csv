@@ -46,3 +46,7 @@ signoff-08,wfc_top,make signoff from a clean clone of dee5677 at 12 threads (top
 signoff-09,wfc_lane,make signoff from a clean clone of 3c6e838 at 12 threads: final database and full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-09,wfc_top,make signoff from a clean clone of 3c6e838 at 12 threads (top built with the rewritten partition views): eco-top routing in two starts (DRT-1231); 16 ECO delay buffers; full sign-off (SIGNOFF OPEN: mutants and drc open); own flat timing FAIL (skew 103.7 ps at SS; hold -1.0 ps in shift and capture at FF),+28.8,0.0,+3.2 (FF every mode),0 (global route),0 markers (router); 1185 DRC markers (M4.W.3; tool row),4773.0
 signoff-10,wfc_top,make signoff of a clean clone of 6a8257a at 12 threads with signoff-09's partition placement kept by digest: routed with no marker after 19 passes; eco-top and eco-fix-top one routing start each (6 delay buffers); full sign-off (SIGNOFF OPEN: mutants and drc open); own checks PASS,+11.6,0.0,+0.6 (FF every mode; flat +1.2),0 (global route),0 markers (router); 1185 DRC markers (M4.W.3; tool row),4759
+top-13,wfc_top,top built on the rewritten partition views with port buffers (copy of signoff-07's build; fd151b6 less its last changes): routed with no marker after 22 passes; eco-top routing in two starts (DRT-1231); 18 ECO delay buffers; flat timing FAIL (skew 109.4 ps at SS; hold -2.1 ps in shift and capture at FF),+16.8 (flat),,-2.1 (flat FF shift),0 (global route),0 markers (router),
+top-14,wfc_top,fd151b6 from synthesis in the same folder: 6 markers at s_axis3_tdata[10] against a VDD strap's end through both ECO routings; each ECO routing in one start; 7 ECO delay buffers; flat timing PASS (skew 93.8 ps at SS and 78.7 ps at FF); make handoff PASS,+14.5 (flat),,+3.1 (flat FF every mode),0 (global route),6 markers (router),
+signoff-11,wfc_lane,make signoff from a clean clone of b9e716e at 12 threads (release 1.2): final database and full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-11,wfc_top,make signoff from a clean clone of b9e716e at 12 threads (release 1.2): top on the rewritten views with 596 port buffers; routed with no marker after 8 passes; each ECO routing in one start (3 ECO delay buffers); full sign-off (SIGNOFF OPEN: mutants and drc open); flat skew 88.2 ps at SS; make handoff PASS,+5.5,0.0,+2.5 (FF every mode; flat +2.5),0 (global route),0 markers (router); 1139 DRC markers (M4.W.3; tool row),4840.4

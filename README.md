@@ -10,166 +10,80 @@ seekable block index, and holds the register port, the IEEE 1149.1 TAP and the
 memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 4.25 GS/s, with eleven SRAMs.
 
-![wfc_top, final layout of run signoff-07 (clean-checkout make signoff of commit a96e65f, release 1.1), drawn by make images](doc/images/wfc_top_final.png)
+![wfc_top, final layout of run signoff-11 (release 1.2, commit b9e716e), drawn by make images](doc/images/wfc_top_final.png)
 
 ## Status
 
-The specification, the reference model, the RTL of both levels, the self-checking
-testbench, the constraints of every mode and the flow of both levels are done, and
-both levels have a GDS. **The block is not signed off**: the top's mutants and its DRC
-run stand open (below), so the top's `signoff run` gives SIGNOFF OPEN and its `signoff
-run --release` SIGNOFF FAIL.
+**The block is not signed off.** The partition `wfc_lane` is signed off (SIGNOFF PASS,
+also with `--release`). The top `wfc_top` gives SIGNOFF OPEN with two pending rows,
+unchanged since release 1.0, and SIGNOFF FAIL with `--release` on those two alone: its
+mutants (25 of 30 caught against a bar of 26; five survivors that no port shows, three
+attempts recorded) and its DRC run, a `tool:` row (the deck draws the kit SRAMs inside
+the partitions without their pins and reads 1,139 markers of M4.W.3 there; the stand-in
+`scripts/drc_sram_pins.sh` with the pins drawn finds none). Everything else passes: the
+specification, reference model, RTL (frozen since 6034c17), self-checking bench,
+constraints of every mode, both levels' layout, and the own checks (scan shift through
+33 chains, gate-level BIST and TAP, the reset run, flat timing of both levels, the targets
+that `signoff` does not measure).
 
-A release is the design, constraints and flow of one commit, built and checked by
-one `make signoff` run from a clean clone, and is known by that commit and run in the
-table below. No tag marks it. Both releases are released not signed off: the partition
-passes sign-off with the release bars, and the top fails them only on its two pending
-rows, its mutants (25 of 30 against a bar of 26) and the DRC deck's 1,185 markers at the
-partitions' SRAMs, which the deck reads without the SRAMs' pins (a `tool:` row).
+The figures on this page come from run signoff-11 (`runs/signoff-11.rst`), release 1.2:
+`make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit b9e716e from a
+clean clone, with `make handoff` and `signoff run --release` of both levels on the same
+databases. Later commits change only records and documents.
+
+## Releases
+
+A release is the design, constraints and flow of one commit, built and checked by one
+`make signoff` run from a clean clone, and is known by that commit and run. No tag marks
+it. Every release so far is released not signed off: the partition passes sign-off with
+the release bars, and the top fails them only on its two pending rows.
 
 | Version | Commit of design and flow | Run | `wfc_lane` | `wfc_top` |
 |---|---|---|---|---|
-| 1.0 | b2b2eee | signoff-06 | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN, and SIGNOFF FAIL with `--release` on its two pending rows (mutants, DRC) |
-| 1.1 | cb8d88a (run from a96e65f, which adds a record) | signoff-07 | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN, and SIGNOFF FAIL with `--release` on its two pending rows (mutants, DRC) |
+| 1.0 | b2b2eee | signoff-06 | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN; SIGNOFF FAIL with `--release` on its two pending rows (mutants, DRC) |
+| 1.1 | cb8d88a (run from a96e65f, which adds a record) | signoff-07 | SIGNOFF PASS, also with `--release` | the same |
+| 1.2 | b9e716e | signoff-11 | SIGNOFF PASS, also with `--release` | the same |
 
-Release 1.1 changes the top's flow and not its function. The floorplan keeps the last
-routing track along the notch's inner edges free, so the main detailed routing ends
-with no marker (after 19 passes; release 1.0 left two after 24). The ECO times its repair
-on the routed top's own extraction, which equals sign-off's net for net, with margins
-of 15 ps for setup and 2 ps for hold in place of 10 and 15 ps on the global-route
-estimate, so it puts in no hold buffer where release 1.0's put in 1,700, and each ECO
-routing runs once (release 1.0's needed three starts). The top's cell area fell from
-4,932.6 to 4,759.0 um2, power from 141.51 to 141.47 mW, and the slack that release 1.0
-kept over zero went with the buffers (hold +2.7 ps at FF in every mode, setup +11.6 ps
-at SS). `runs/signoff-07.rst` has the table of both releases, and `doc/physical.rst`
-(Routed top) the extraction's comparison with sign-off's and the margins.
+Release 1.2 changes the top's flow and not its function. The top's flow, sign-off and the
+hand-off now read one model of the partition, its rewritten views
+(`doc/integration.rst`, One model of the partition), where release 1.1 was built on the
+model writer's views. A buffer stands beside every partition pin, so the views' lumped
+port loads hold; the clock stage counts each partition from its lane gate's clock input,
+each gate fed by buffers of its own; the hold ECO times the clock gates that the test
+modes hold open as flat timing does; the ECO's threshold swaps keep their wires, and
+each ECO routing ran in one start; the notch-edge pins keep clear of the supply straps'
+ends. Against release 1.1: skew across the hierarchy 88.2 ps at SS (94.3) and 66.6 ps
+at FF (71.4), hold at FF +2.5 ps at sign-off (+2.7) and +2.5 ps flat (+1.2), setup at SS
++5.5 ps (+11.6), top cell area 4,840.4 um2 (4,759.0), power 141.80 mW (141.47).
+`make handoff` on the release's databases passed every read-back, the views the top was built with reading every partition pin within 1.3 ps of flat timing (release 1.1's views read boundary hold up to 22.3 ps better than flat timing). `runs/signoff-11.rst` has the full table, and `runs/history.md` the
+accounts of the earlier releases and runs.
 
-The figures of this README come from run signoff-07 (`runs/signoff-07.rst`), a
-`make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit a96e65f in a
-clean clone with an empty `build/`, which built both levels from synthesis, ECO stages
-included, and ran both sign-offs and the own checks in 1 hour 25 minutes (02:35 to
-04:01). The commits after a96e65f rewrite the partition's timing views and their
-read-backs (below), escape bus pins in the hold ECO's plan, and change `doc/`, `runs/`,
-`signoff/pending` (a DRC retry) and the README. Runs signoff-08 and signoff-09
-(`runs/signoff-09.rst`) built the top with the rewritten views: signoff-09 gave the same
-sign-off verdicts as release 1.1 (top setup +28.8 ps, hold +3.2 ps) but failed flat
-timing's own checks (skew 103.7 ps over 100 at SS, hold -1.0 ps in `shift` and `capture`
-at FF), and its `eco-top` routing needed a second start. Neither is a release. Since
-commit 04ff250 the top's flow reads the model writer's own views again, byte for byte
-those of release 1.1, while sign-off's reading of the top and the hand-off take the
-rewritten ones. Run signoff-10 (`runs/signoff-10.rst`, a clean clone of 6a8257a whose
-build kept signoff-09's partition placement by digest) rebuilt release 1.1's top pass for
-pass: each ECO routing in one start, the top SIGNOFF OPEN on mutants and drc alone (hold
-+0.6 ps at FF with the rewritten views in sign-off's reading), the own checks all PASS.
+## Targets
 
-The partition `wfc_lane` is signed off: its `signoff run` in that run gave SIGNOFF PASS
-with the locked limits (28 checks passed, its figures recorded), and `signoff run
---release` on the same database gave SIGNOFF PASS (29 checks), as in runs signoff-03
-and signoff-06.
-
-The top `wfc_top` is not signed off. In run signoff-07:
-
-* the top's `signoff run` gave SIGNOFF OPEN with 27 checks passed (lock, placement,
-  size, structure, design, grid, equivalence, bench, parasitics, electrical, slack,
-  corners, crossings, macros, gate simulation, coverage, power, constrained, clocks,
-  exceptions, SDC, LVS, routing, RTL, IR drop, levels and goals), its figures written to
-  `runs/signoff.csv` (record), and only mutants and DRC open under their pending rows;
-  slack passes every endpoint in every mode (setup +11.6 ps at SS, hold +2.7 ps at FF),
-  routing has no marker, open or short, and IR drop is 1.63% on VSS and 1.05% on VDD;
-  `signoff run --release` gave SIGNOFF FAIL with 28 checks passed (record 18 of 18) and
-  only mutants and DRC failed, as in release 1.0;
-* the own checks pass: the chain descriptions, scan shift through all 33 chains, the
-  TAP, March C- BIST clean and with a fault in each of the eleven SRAMs, the four-state
-  reset run, flat timing of both levels in every mode at SS and FF (setup +11.6 ps,
-  hold +1.2 ps, skew across the hierarchy 94.3 ps at SS and 71.4 ps at FF, hold across
-  the partition boundaries +1.2 ps at FF), the targets that `signoff` does not measure,
-  and the DRC stand-in with the SRAM pins drawn;
-* `make signoff` summed up `signoff: 17 passed, 1 failed`, the one failed row being the
-  top's `signoff run`, since only SIGNOFF PASS counts.
-
-`make handoff` of the release commit wrote every view and passed every read-back but
-two: with the model writer's views of the partition, the top read hold across the
-partition boundary at SS 21.9 ps (`func`) and 22.3 ps (`mbist`) better than flat timing,
-over the 20 ps that the read-back then allowed, and 14.0 ps better at FF. The views are
-rewritten since commit e805eb6 (`doc/integration.rst`, Partition timing views): every
-arc of the partition's views lies within 0.8 ps of its netlist, and the read-back now
-allows 2 ps at each partition pin. Since runs views-01 and views-02 (`runs/`) the views
-model the clock pin as the top's lane clock gate drives it and give each input the
-kit's capacitance range for each edge, and the hand-off adds views for stitched timing:
-`wfc_lane_CORNER_stitched.lib`, which count each arc from the first cell inside the
-port, with the top's SPEF carrying the partition's port wires
-(`spef/wfc_top_CORNER_stitched.spef`, `scripts/stitch_spef.py`). Read back against
-release 1.1's databases, the stitched views pass the top's read-back in `func` and
-`mbist` at SS and FF, every partition pin within 1.1 ps of flat timing (0.5 ps at SS),
-and the partition's within 0.3 ps. The views without stitching, which the top's flow
-reads, hold every boundary hold within 2.0 ps but read setup up to 3.3 ps (SS) and
-11.5 ps (FF) optimistic at outputs with long port wires into long top nets
-(`u_lane3/bist_done`), so their top read-back fails and stays in `make handoff` as a
-listed miss. Release 1.1 itself was built with the model writer's views.
-
-What stays open, each in `signoff/pending` with its figures where `signoff` judges it:
-
-* the top's mutants: 25 of 30 caught against a bar of 26, the same five survivors in
-  every run since signoff-03, none of which changes a port in a reachable state; three
-  attempts (more port tests, longer proofs, a bench that reads inside the design, which
-  signoff refuses) did not close it;
-* the top's DRC, a `tool:` row: the deck draws the kit SRAMs inside the partitions
-  without their pins, and reads the partition's via stacks onto their supply bars as
-  1,185 markers of M4.W.3, again in run signoff-07 with signoff 1.6d; the stand-in
-  `scripts/drc_sram_pins.sh` finds none with the pins drawn;
-* the read-back at the top of the partition views without stitching (an own check of
-  `make handoff`, not of `signoff`): setup at outputs with long port wires reads up to
-  11.5 ps optimistic (FF), which no table of a pin's own can hold, since it depends on
-  the top's wire; the views for stitched timing pass the same check within 1.1 ps
-  (`doc/integration.rst`, Partition timing views).
-
-The figures below come from run signoff-07 where the source names it, and otherwise
-from the earlier runs named.
+The figures come from run signoff-11 where the source names it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 4 samples per cycle, 4.25 GS/s | 4.0 samples per cycle, 4.25 GS/s, no block dropped | bench `workload`, `signoff run --only bench` |
-| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps | runs/signoff-07, full `signoff run` and `--release` (signoff-03 and -06 the same) |
-| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | runs/signoff-07, full `signoff run` and `--release` |
-| Setup, `wfc_top`, routed | no negative slack | +11.6 ps in `func` and `mbist` at SS, every net extracted; flat timing of both levels +11.6 ps | runs/signoff-07, full `signoff run` and `scripts/flat_timing.tcl` |
-| Hold, `wfc_top`, routed | no negative slack | +2.7 ps at FF in every mode; flat timing of both levels +1.2 ps at FF, across the partition boundaries | runs/signoff-07, full `signoff run` and `scripts/flat_timing.tcl` |
-| Partition utilisation | 54% | 53.40% routed | runs/signoff-07, `make own-targets` |
-| Channel between partitions | at most 12 um | 10.82 um | runs/signoff-07, `make own-targets` |
-| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.0% (`wfc_top`), 15.9% over the chip, final databases with filler cells | runs/signoff-07, `make own-targets` |
-| Cells, `wfc_lane` | planned 25,000, at most 1.5 times | 24,100 synthesised (`TAPS` = 6) | runs/signoff-07, `signoff run` |
-| Cells, `wfc_top` own | planned 30,000, at most 1.5 times | 30,394 synthesised | runs/signoff-07, `signoff run` |
-| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | runs/signoff-07 (goals) |
+| Setup, `wfc_lane`, routed | no negative slack, every mode, SS and FF, 5% OCV | +86.7 ps | signoff-11, `signoff run` and `--release` |
+| Hold, `wfc_lane`, routed | no negative slack, every mode, SS and FF | +5.6 ps | signoff-11, `signoff run` and `--release` |
+| Setup, `wfc_top`, routed | no negative slack | +5.5 ps in `func` and `mbist` at SS; flat timing of both levels +5.5 ps | signoff-11, `signoff run` and `scripts/flat_timing.tcl` |
+| Hold, `wfc_top`, routed | no negative slack | +2.5 ps at FF in every mode; flat timing +2.5 ps (`func`) and +3.6 ps (other modes), +17.4 ps across the partition boundaries | signoff-11, `signoff run` and `scripts/flat_timing.tcl` |
+| Clock skew | 100 ps across the hierarchy, every mode | 88.2 ps at SS and 66.6 ps at FF in every mode (earliest arrival with the early derate to the latest with the late one) | signoff-11, `scripts/flat_timing.tcl` |
+| Partition utilisation | 54% | 53.40% routed | signoff-11, `make own-targets` |
+| Channel between partitions | at most 12 um | 10.82 um | signoff-11, `make own-targets` |
+| SLVT share | at most 35% of instances | 19.1% (`wfc_lane`), 10.1% (`wfc_top`), 15.9% over the chip, with filler cells | signoff-11, `make own-targets` |
+| Cells, `wfc_lane` / `wfc_top` own | planned 25,000 and 30,000, at most 1.5 times | 24,100 and 30,394 synthesised | `signoff run` (size) |
+| Outline | partition at most 9,900 um2, top at most 95,250 um2 | 9,870 um2 and 95,242 um2 | `signoff run` (goals) |
 | Coverage | 90% of lines and branches | passes at both levels | `.ci/run` |
-| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss; five survivors that no port shows) | runs/signoff-07, full `signoff run` (the same since signoff-03) |
-| Clock skew | 100 ps across the hierarchy, every mode | 28.2 ps inside the partition; across the hierarchy (earliest arrival with the early derate to the latest with the late one) 94.3 ps at SS and 71.4 ps at FF in every mode | runs/signoff-07 (`scripts/flat_timing.tcl`) |
-| Static IR drop | 2.0% top, 0.4% partition, 3% at 1.25 times the power | 0.26% in the partition; 1.63% at the top on VSS and 1.05% on VDD; 1.89% of both levels against 2.4% | runs/signoff-07 (`ir`, `make own-targets`) |
-| Scan | chains within 5% of the mean, stitches at most 25 um, lockup latches between trees | 33 chains: 24 of 599 in the partitions and nine of 580 to 628 at the top, 4.05% from the mean; longest stitch 24.57 um | runs/signoff-07 (`make own-targets`) |
-| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: no violation, DRC and LVS pass; top: routing passes (no marker, no open, no short) and LVS passes; DRC 1,185 markers of M4.W.3 at the partitions' SRAMs (tool row, see above; the stand-in passes) (open) | runs/signoff-07 |
-| Power | | 27.3 mW per partition on the workload (typical corner); 141.5 mW for the whole block | runs/signoff-07 |
+| Mutants | 26 of 30 and 14 of 20 | `wfc_lane` passes; `wfc_top` 25 of 30 and 18 of 20 (miss) | signoff-11 (the same since signoff-03) |
+| Static IR drop | 2.0% top, 0.4% partition | 0.26% in the partition, 1.63% at the top | signoff-11 (`ir`) |
+| Scan | chains within 5% of the mean, stitches at most 25 um | 33 chains, 24 of 599 in the partitions and nine at the top | signoff-11, `make own-targets` |
+| Routing, DRC, LVS | partition M1 to M6, top to M7 | partition: DRC and LVS pass; top: routing (no marker, open or short) and LVS pass, DRC open (tool row, above) | signoff-11 |
+| Power | | 27.3 mW per partition; 141.8 mW for the whole block (workload, typical corner) | signoff-11 |
 
-![wfc_top, static drop on VSS in run top-09 (run signoff-07 reads the same 1.63%)](doc/images/wfc_top_ir_vss.png)
-
-All SRAM timing rests on the kit's typical-only views, so every figure that
-involves an SRAM (slack on SRAM paths, power, IR drop) is an estimate.
-
-## RTL freeze
-
-The RTL under `rtl/` was frozen at commit 6034c17 (`NCHAIN` = 33, the partitions'
-chains wired to `scan_out[23:0]`). A later change of `rtl/` needs a failing check or
-review finding that asks for it, and the levels it touches are built and signed off
-again. Two changes of the top followed, neither touching the partition (commit
-096cf3e):
-
-* The output queue's next state is decoded for both values of `m_axis_tready`, which
-  only selects between the two (the setup report of run top-08: -13.7 ps behind the
-  port, through seven levels of logic).
-* The lane clock gates stay open for four cycles after the BIST start falls. A run
-  stopped part way and started again reported false failures in every disabled lane,
-  whose BIST engine kept a read check pending; the bench run `mbist_restart` shows it.
-
-The top's planned size was corrected at the first synthesis from 13,000 to 30,000
-cells of its own (the timebase's start-time store and the merge), as the locked
-limits now state.
+All SRAM timing rests on the kit's typical-only views, so every figure that involves an
+SRAM (slack on SRAM paths, power, IR drop) is an estimate.
 
 ## Documents
 
@@ -178,20 +92,19 @@ limits now state.
 | `doc/specification.rst` | architecture, clocks, modes, test |
 | `doc/interface.rst` | ports, stream and index formats, registers, TAP, resets |
 | `doc/coding.rst` | prediction and coding rules |
-| `doc/physical.rst` | floorplans, budgets and their derivations |
+| `doc/physical.rst` | floorplans, budgets and their derivations, clock tree, ECOs |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/model.rst` | the reference model and the generated cases |
-| `doc/integration.rst` | notes for chip integration and the hand-off views (`make handoff`) |
+| `doc/integration.rst` | notes for chip integration, the partition model and the hand-off views (`make handoff`) |
 | `doc/test.rst` | scan chains, the shift and capture procedure, BIST and TAP use |
-| `runs/` | the table of flow runs and a record of each run that decided something |
+| `runs/` | the table of flow runs (`runs.csv`), a record of each run that decided something, and the history of this page (`runs/history.md`: earlier status, RTL freeze, CI and sign-off timings) |
 
 ## Tools
 
-The project needs the tools of the machine image: Yosys with `read_slang`,
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
-OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3.11 and the sign-off
-command `signoff`. `signoff` is the project's sign-off: only its verdict
-SIGNOFF PASS counts as signed off.
+The project needs the tools of the machine image: Yosys with `read_slang`, OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenSTA, Verilator 5,
+Icarus Verilog, KLayout, Python 3.11 and the sign-off command `signoff`. `signoff` is
+the project's sign-off: only its verdict SIGNOFF PASS counts as signed off.
 
 ## Test command
 
@@ -201,73 +114,27 @@ make ci
 
 `.ci/run` calls it. Eight parts run side by side, each on a fixed share of the
 machine's 15 cores and each with its own log in `build/ci/`: the model tests and unit
-benches (1 core), `signoff run --only lock,design,bench,coverage,mutants` on each level
-(4 each), `make ci-place` (6), then the partition's placement and views with the top's
-synthesis (4) beside the partition's `signoff run --early` (2), and last the top's
-`signoff run --early` (2) and the floorplan check (2). A failed part has its log
-printed and stops only the parts that need its results. The run closes with a table of
-the parts and fails when any part failed or could not start. A clean clone of commit
-236f3d9 passed in 18.6 minutes (1,115 s), one of 947b958 in 17.6 minutes beside a
-top build of eight threads, and one of 250312d (the flow of run top-10) in 21.8
-minutes (1,311 s) beside a drc run of six threads and the hand-off build, and one of
-3832a68 in 24.5 minutes (1,473 s) beside the top's detailed routing at eight threads,
-one of 2ddcb19 in 16.8 minutes (1,009 s) beside a top placement of eight threads,
-one of d27d90c in 17.7 minutes (1,059 s) beside the partition's build at eight threads,
-one of e07bc4a in 18.1 minutes (1,086 s) with nothing beside it, and one of e68302f in
-21.1 minutes (1,266 s) beside the top's synthesis, placement, clock tree and global
-routing at eight threads (run signoff-04), and one of 12b2e72 in 19.4 minutes (1,165 s)
-beside the partition's and the top's sign-off at eight cores each (run signoff-05), and
-one of b2b2eee in 17.9 minutes (1,076 s) beside the partition's build at fourteen
-threads (run signoff-06), and one of 4579da0 in 22.9 minutes (1,372 s) beside the top's
-`signoff run --release` at twelve cores. On the machine of run top-12, a clean clone of
-a96e65f passed in 5.8 minutes (350 s) beside the partition's build at twelve threads,
-one of e805eb6 in 7.2 minutes (432 s) beside the top's ECO of run signoff-07, and one of
-69bd5ea (release 1.1's records) in 7.0 minutes (417 s) with nothing beside it, and one
-of dee5677 (the clock pin model) in 6.1 minutes (368 s) beside a `make signoff` at twelve
-threads, one of 7802952 (the views for stitched timing) in 5.7 minutes (339 s) and one of
-dfff441 (the top's flow on the writer's views again) in 5.8 minutes (350 s), each beside
-a `make signoff` at twelve threads.
-
-`make signoff` rebuilds the partition (`final-lane`, `eco-lane`) and the top
-(`final-top`, `eco-top`, `eco-fix-top`), each from the stage whose inputs changed, and stops at a
-failed stage. The partition's `signoff run` (8 cores, into `build/signoff/`) runs
-beside the top's build; once both have ended, the top's `signoff run` runs beside
-the gate-level tests (`make own-dft`), and flat timing, the targets and the DRC
-stand-in follow it, since they read its parasitics and report. It also writes the
-bump feed points again from the top's floorplan and compares them with
-`signoff/wfc_top_sources.toml`; a difference fails the run and is mended by
-`make bump-sources`. It ends with one table of every verdict, also in
-`build/signoff-summary.txt`, and fails unless every row is PASS. It runs outside CI:
-run signoff-03 took 6 hours 25 minutes at `THREADS=8` (the partition's build 77
-minutes, the top's build 3 hours 44 minutes, of which detailed routing 104 and the
-ECO 75, the top's sign-off 70, the own checks after it 15), and run signoff-06 5 hours
-9 minutes at `THREADS=14 SIGNOFF_JOBS=10` (the partition's build 51 minutes, the top's
-3 hours 16 minutes, of which the ECO and its hold and notch fix 2 hours 5, the top's
-sign-off 45 minutes, the own checks after it 13). On a faster machine run signoff-07
-took 1 hour 25 minutes at `THREADS=12 SIGNOFF_JOBS=12` (the partition's build 17.5
-minutes, the top's 50, of which the two ECO stages 24, the top's sign-off 13 minutes, the
-own checks after it 6). `SIGNOFF_FLAGS=--record` makes both
-sign-off runs write their figures to `runs/signoff.csv`, to be committed.
+benches, `signoff run --only lock,design,bench,coverage,mutants` on each level, `make
+ci-place`, the partition's placement and views with the top's synthesis, the
+partition's and the top's `signoff run --early`, and the floorplan check. A failed part
+has its log printed and stops only the parts that need its results; the run closes with
+a table of the parts and fails when any part failed or could not start. The last clean clone run, of commit fdaf981 (the flow of release 1.2), passed all eight parts in 5.5 minutes (331 s) beside the release run's partition build; earlier timings are in `runs/history.md`.
 
 ## Building
 
-`build/` holds every result and is not committed. The flow runs stage by stage:
-`make final-lane` (the partition from synthesis to its final database, GDS, chain
-description and views), `make eco-lane` (a slew ECO on the routed partition, then
-fill, report and GDS again), `make final-top` (the top, with the partition's views,
-to its final database and GDS), `make eco-top` (slew, setup and hold repair of the
-routed top in `func`, timed on its own extraction, and its routing in sessions of its own),
-`make eco-fix-top` (delay buffers before the endpoints whose hold the new extraction reads
-under 8 ps from a port or 2 ps elsewhere in any mode, and the routing of what changed) and `make bump-sources` (the bump feed points that the top's
-signoff configuration includes). Each stage
-saves its database and starts again from the stage whose inputs changed in content
-(a digest of each stage's inputs is kept beside its first result), and a stage that
-starts again cleans every later one. `THREADS` sets the thread count (default 4).
-Sign-off runs are `signoff run signoff/wfc_lane.toml` and `signoff run
-signoff/wfc_top.toml`, the partition's first, since the top's `levels` check reads
-the partition's run. `make own-checks` runs the project's own checks on the final
-netlists: scan shift through every chain, gate-level BIST and TAP with a fault in
-each SRAM, the four-state reset simulation, flat timing of both levels with
-signoff's parasitics, the targets that `signoff` does not measure, and the DRC
-stand-in with the SRAM pins drawn (`scripts/drc_sram_pins.sh`). `make chains` writes
-the chain descriptions and `make handoff` the hand-off views (`doc/integration.rst`).
+`build/` holds every result and is not committed (a link to a folder elsewhere serves).
+`make signoff THREADS=12 SIGNOFF_JOBS=12` builds both levels and signs them off: the
+partition (`make final-lane`, then `make eco-lane`, a slew ECO on the routed partition),
+the top (`make final-top` with the partition's views, `make eco-top`, a repair of the
+routed top in `func` on its own extraction, and `make eco-fix-top`, delay buffers where
+the new extraction reads hold under 8 ps from a port or 2 ps elsewhere in any mode),
+each from the stage whose inputs changed in content; then the partition's `signoff run`
+beside the top's build, the top's `signoff run` beside the gate-level tests, and the own
+checks (scan shift through every chain, gate-level BIST and TAP with a fault in each
+SRAM, the four-state reset run, flat timing of both levels, the targets that `signoff`
+does not measure, and the DRC stand-in with the SRAM pins drawn). It ends with one
+table of every verdict (`build/signoff-summary.txt`) and fails unless every row is
+PASS; `SIGNOFF_FLAGS=--record` writes both sign-offs' figures to `runs/signoff.csv`.
+Run signoff-11 took 1 hour 40 minutes at `THREADS=12 SIGNOFF_JOBS=12`. `make handoff` then writes and reads back the hand-off views
+(`doc/integration.rst`), and `signoff run --release signoff/LEVEL.toml` applies the
+release bars. `THREADS` sets the thread count (default 4).
