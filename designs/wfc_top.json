@@ -80,7 +80,8 @@
       "+test=lanes",
       "+test=tap",
       "+test=mbist +sram_fault=u_lane1.u_sram1:255:5:1:17,u_lane2.u_sram0:42:63:0,u_bank1:1:77:0:200,u_sram:10:40:0,u_sram:200:3:1",
-      "+test=mbist_restart"
+      "+test=mbist_restart",
+      "+test=reg_resets"
     ]
   },
   "spec": "doc/interface.rst",

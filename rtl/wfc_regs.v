@@ -41,8 +41,16 @@ module wfc_regs (
     wire req_sync;
     wire ack_sync;
     reg  armed;
+    reg  redo;
     reg  request;
+    reg  held;
     reg  [31:0] rdata_hold;
+
+    // the access fields of the request being served, taken from the pins when it starts
+    reg         request_we;
+    reg  [15:2] request_addr;
+    reg  [5:0]  request_low;
+    reg  [3:0]  request_high;
 
     // reg_req is treated as asynchronous. Its synchroniser keeps running
     // through the port reset, so that armed ends the reset knowing whether
@@ -54,7 +62,15 @@ module wfc_regs (
         .q     (req_sync)
     );
 
-    wire start = armed & req_sync & ~request & ~ack_sync;
+    // A new request starts once reg_req has been seen low since the last start.
+    // A core reset ends the request being served (core_ready, from rst_n, falls
+    // at once and rises two reg_clk edges after rst_n rises, together with
+    // req_sync's view of reg_req at the first edge after the reset). The request
+    // is served once more, with the fields it started with, only if reg_req is
+    // still seen high then; a request that the host lowered is not served again.
+    wire idle = ~request & ~ack_sync & core_ready;
+    wire start = armed & req_sync & idle;
+    wire restart = redo & req_sync & idle;
 
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
@@ -68,26 +84,62 @@ module wfc_regs (
 
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
+            redo <= 1'b0;
+        end else if (!req_sync) begin
+            redo <= 1'b0;
+        end else if (!core_ready) begin
+            redo <= redo | request;
+        end else if (restart) begin
+            redo <= 1'b0;
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
             request <= 1'b0;
-        end else if (start) begin
+        end else if (!core_ready) begin
+            request <= 1'b0;
+        end else if (start | restart) begin
             request <= 1'b1;
         end else if (!req_sync) begin
             request <= 1'b0;
         end
     end
 
+    always @(posedge reg_clk) begin
+        if (start) begin
+            request_we <= reg_we;
+            request_addr <= reg_addr[15:2];
+            request_low <= reg_wdata[5:0];
+            request_high <= reg_wdata[11:8];
+        end
+    end
+
+    // held: reg_req, a signal of the reg_clk domain, has stayed high at every
+    // edge since the request started, so that reg_ack rises only while the
+    // request that it answers is still held
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            held <= 1'b0;
+        end else begin
+            held <= (start | restart | held) & reg_req;
+        end
+    end
+
     // core_ready keeps the acknowledge low while the core is in reset,
     // including a stale one still in the synchroniser
+    wire ack_next = request & held & reg_req & ack_sync & core_ready;
+
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
             reg_ack <= 1'b0;
         end else begin
-            reg_ack <= request & ack_sync & core_ready;
+            reg_ack <= ack_next;
         end
     end
 
     always @(posedge reg_clk) begin
-        if (request & ack_sync & core_ready & ~reg_ack) begin
+        if (ack_next & ~reg_ack) begin
             reg_rdata <= rdata_hold;
         end
     end
@@ -103,7 +155,13 @@ module wfc_regs (
     reg  [5:0]  access_low;
     reg  [3:0]  access_high;
 
-    wfc_sync u_req_core_sync (
+    // The synchroniser and the last value leave the core reset high, so that an
+    // access needs a rise of request seen after the reset: a request still high
+    // from before it is not taken again until the request side has ended it
+    // (core_ready) and started it once more.
+    wfc_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_req_core_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (request),
@@ -114,7 +172,7 @@ module wfc_regs (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            req_core_last <= 1'b0;
+            req_core_last <= 1'b1;
             access <= 1'b0;
         end else begin
             req_core_last <= req_core;
@@ -122,13 +180,14 @@ module wfc_regs (
         end
     end
 
-    // address and data are held by the host while reg_req is high
+    // the request side's fields hold from its start until the next start, which
+    // waits for the acknowledge of this one to fall
     always @(posedge clk) begin
         if (capture) begin
-            access_we <= reg_we;
-            access_addr <= reg_addr[15:2];
-            access_low <= reg_wdata[5:0];
-            access_high <= reg_wdata[11:8];
+            access_we <= request_we;
+            access_addr <= request_addr;
+            access_low <= request_low;
+            access_high <= request_high;
         end
     end
 

@@ -97,11 +97,9 @@ to = ["u_regs.reg_rdata"]
 modes = ["func", "mbist"]
 reason = "read data is held in clk from the access until the request falls; the port side loads it on the first cycle of the synchronised acknowledge"
 
-# The enable comes from the request's synchroniser, out of reg_clk, while the data come from the port itself, so
-# the check cannot tie one to the other: this entry rests on the port's protocol.
 [[crossing]]
-scheme = "other"
-from = ["reg_we", "reg_addr", "reg_wdata"]
+scheme = "qualified"
+from = ["u_regs.request_we", "u_regs.request_addr", "u_regs.request_low", "u_regs.request_high"]
 to = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_low", "u_regs.access_high"]
 modes = ["func", "mbist"]
-reason = "the host holds direction, address and data while reg_req is high (doc/interface.rst); the core loads them on the first cycle of its synchronised request, two core cycles after it"
+reason = "the request's direction, address and data are held in reg_clk from its start until the next start, which waits for this access's acknowledge to fall; the core loads them on the first cycle of its synchronised request"

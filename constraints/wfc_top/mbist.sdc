@@ -105,10 +105,13 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_pins u_regs/u_req_core_
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_regs/u_ack_sync/stage1*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_regs/u_ack_sync/stage1*/D]
 
-# Address, data and direction are held by the host while reg_req is high, and the core captures them two
-# core cycles after the synchronised request. The bound includes the 3.6 ns outside.
-set_max_delay 8000 -ignore_clock_latency -from [get_ports {reg_we reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
-set_false_path -hold -from [get_ports {reg_we reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
+# Direction, address and data are taken from the pins into reg_clk registers when a request starts (timed in
+# reg_clk from the port's input delay), and hold until the next start, which waits until this access's
+# acknowledge has fallen. The core loads them on the first cycle of its synchronised request, at least two core
+# cycles after the start (rtl/wfc_regs.v; the bench's regs and reg_resets runs check the registers' contents).
+set request_fields [get_cells {u_regs/request_we* u_regs/request_addr* u_regs/request_low* u_regs/request_high*}]
+set_max_delay 941 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
+set_false_path -hold -from $request_fields -to [get_clocks clk]
 
 # read data is held in the core until the acknowledge, and reg_clk takes it after the synchronised acknowledge
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_regs/reg_rdata*/D]
