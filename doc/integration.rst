@@ -554,14 +554,16 @@ In run top-10 the mean clock arrival at the top's port registers is 296 ps at SS
 192 ps at FF (signoff's ``clock_latency_ns``). The Liberty models include these
 insertion delays in their arcs, so the chip's tree ends at the ``clk`` pin.
 
-Every reset is asserted asynchronously and released inside the block through a
-two-flop synchroniser in its own domain, so the chip needs no reset sequencing and
-may release any reset at any time. The constraints bound the release of ``rst_n``
-to one core period inside the block (941 ps, from the port) and the release of
-``reg_rst_n`` to one ``reg_clk`` period with the 3.6 ns outside. After a core reset
-the lanes accept samples from edge E4 of the Interface chapter, once software has
-set their bits in ``CTRL``. ``trst_n`` returns the TAP to Test-Logic-Reset and
-leaves scan mode.
+Every reset is asserted asynchronously. ``rst_n`` and ``reg_rst_n`` are released
+inside the block through a two-flop synchroniser in their own domains, so the chip
+needs no reset sequencing and may release either at any time. ``trst_n`` resets
+the TAP directly, without a synchroniser. The TAP follows the first rising edge of
+``tck`` after ``trst_n`` rises, and ``tms`` must be high while ``trst_n`` rises.
+The constraints bound the release of ``rst_n`` to one core period inside the block
+(941 ps, from the port) and the release of ``reg_rst_n`` to one ``reg_clk`` period
+with the 3.6 ns outside. After a core reset the lanes accept samples from edge E4
+of the Interface chapter, once software has set their bits in ``CTRL``.
+``trst_n`` returns the TAP to Test-Logic-Reset and leaves scan mode.
 
 Port budgets
 ------------
@@ -583,13 +585,14 @@ Ports                                    ``func``, ``mbist``         ``shift``, 
 =======================================  ==========================  =======================  ===========
 
 In ``func`` and ``mbist`` the setup of ``scan_out`` is not checked, because each
-chain ends in a lockup latch that passes the last flop half a cycle late, and
-``reg_we``, ``reg_addr`` and ``reg_wdata`` are bounded to 8 ns into the core,
-since the host holds them while ``reg_req`` is high. In ``shift`` and ``capture``
-the tester drives and samples every port except the TAP, and the register port's
-flops run on ``clk`` through the test clock multiplexer. The budgets of the
-partition's ports are the top's concern and are derived in the Physical design
-chapter.
+chain ends in a lockup latch that passes the last flop half a cycle late.
+``reg_we``, ``reg_addr`` and ``reg_wdata`` are timed in ``reg_clk`` like
+``reg_req``, because the port takes them into ``reg_clk`` registers when a request
+starts and the core captures the access from those registers. In ``shift`` and
+``capture`` the tester drives and samples every port except the TAP, and the
+register port's flops run on ``clk`` through the test clock multiplexer. The
+budgets of the partition's ports are the top's concern and are derived in the
+Physical design chapter.
 
 Supply and bumps
 ----------------
@@ -660,9 +663,11 @@ The tester selects scan mode with the TAP instruction SCAN_MODE, which raises
 partitions' 24 on bits 23:0 and the top's nine on bits 32:24, and each ends in a
 lockup latch, so ``scan_out`` changes half a cycle after the clock's rising edge.
 Memory BIST runs March C- on all eleven SRAMs from the TAP registers MBIST_CTRL and
-MBIST_STATUS at the core clock, and the SRAM contents are lost, so a core reset
-must follow. The manufacturer field of the IDCODE is 0 and is set at chip
-integration. The Test chapter gives the procedures.
+MBIST_STATUS at the core clock. The SRAM contents are lost, so the run bit is
+cleared (Update-DR of 0, ``trst_n`` or Test-Logic-Reset) and a core reset follows.
+A core reset that ends with the run bit at 1 starts another run, and the block
+does not code while the run bit is 1. The manufacturer field of the IDCODE is 0
+and is set at chip integration. The Test chapter gives the procedures.
 
 Known misses
 ------------

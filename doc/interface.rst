@@ -57,7 +57,9 @@ The slot counter is loaded from ``tid`` by the first sample transferred after th
 core reset ends or after the lane is enabled. Every later sample whose ``tid``
 equals the slot counter is accepted and belongs to channel ``tid``. A sample whose
 ``tid`` differs from the slot counter is dropped and counted in ``SLOT_ERRL``.
-An edge without a sample leaves the state of the channel of that slot unchanged.
+While a disable is pending, samples are checked and counted until no block of the
+lane is open. An edge without a sample leaves the state of the channel of that slot
+unchanged.
 
 Each channel collects its accepted samples into blocks of 256. Block boundaries
 are per channel, so the blocks of the four channels of a lane need not end in the
@@ -73,10 +75,14 @@ disabled (``CTRL`` is 0), so a lane takes samples only after software sets its
 bit in ``CTRL``.
 
 A lane that is disabled while running finishes the blocks that are open. A channel
-whose block completes takes no further sample. When the lane has accepted no
-sample for 1,024 consecutive cycles while the disable is pending, every block that
-is still open is discarded and counted as dropped. The lane then drains its
-finished pages onto the stream and stops. ``STATUS`` shows a stopped lane.
+whose block completes takes no further sample. When 1,024 consecutive edges of
+``clk`` pass without an accepted sample after the disable has reached the lane
+(edges before it do not count), every block that is still open is discarded and
+counted as dropped. A sample 1,024 edges after the last accepted one is still
+accepted and starts the count again. A sample 1,025 edges after it does not stop
+the discard, and is kept only if it completes its block, which then ends as usual.
+No sample after it is accepted. The lane then drains its finished pages onto the
+stream and stops. ``STATUS`` shows a stopped lane.
 
 A lane that is enabled again restarts from its reset state: the slot counter is
 reloaded and every channel starts a new block. An enable that arrives before the
@@ -207,10 +213,13 @@ The register port is a four-phase handshake in the ``reg_clk`` domain.
 4. The port lowers ``reg_ack``. The next request may follow.
 
 Each access is performed exactly once, on the rise of ``reg_req`` that the port
-accepts. ``reg_ack`` rises a few cycles of both clocks after the request and is
-not bounded in cycles of either clock alone. Addresses are byte addresses, and
-bits 1:0 are ignored. A read of an unmapped address returns 0, and a write to one
-or to a read-only register is acknowledged and has no effect.
+accepts, except that a core reset can repeat it (Resets). When no reset
+intervenes, ``reg_ack`` rises at most 8 cycles of ``reg_clk`` plus 8 cycles of
+``clk`` after ``reg_req`` rises. It falls at the first rising edge of ``reg_clk``
+at which ``reg_req`` is low. A write to CTRL or CODE has reached the lanes by the
+time ``reg_ack`` rises. Addresses are byte addresses, and bits 1:0 are ignored. A
+read of an unmapped address returns 0, and a write to one or to a read-only
+register is acknowledged and has no effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -230,7 +239,8 @@ Address                  Name         Access  Fields
 
 A write to CODE clips Umax to 8 to 32 and K to 0 to 12, and the register reads
 back the clipped values. Every write to CODE increments CFG_COUNT, whether the
-value changes or not. Bits of a register that the table does not name read 0.
+value changes or not. Bits of a register that the table does not name read 0. A
+write-only register reads 0.
 
 The coding parameters apply per block. Each channel takes Umax, K and CFG_COUNT
 at its block's first sample and keeps them until the block ends. A write to CODE
@@ -290,17 +300,21 @@ core clock:
 
   w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); r0
 
-A run starts on each change of the run bit from 0 to 1. The March elements
-write words of all zeros and all ones. While the run bit is 1,
-every clock gate of the block is open whatever ``CTRL`` says. The SRAM contents
-are lost, so the block needs a core reset before it codes samples again.
+A run starts on each change of the run bit from 0 to 1, and when a core reset
+ends while the run bit is 1. The March elements write words of all zeros and all
+ones. While the run bit is 1, every clock gate of the block is open whatever
+``CTRL`` says, the SRAMs are on their BIST multiplexers and the block does not
+code. The SRAM contents are lost, so the block returns to coding only through a
+core reset, and the run bit is cleared (Update-DR of 0, ``trst_n`` or
+Test-Logic-Reset) before that reset.
 
 MBIST_STATUS captures the following register, bit 0 first out on ``tdo``:
 
 =========  ==================================================================
 Bits       Meaning
 =========  ==================================================================
-0          done: the run of the current run bit has finished
+0          done: the run of the current run bit has finished, 0 while the
+           run bit is 0
 11:1       fail of macro m in bit 1 + m
 99:12      first failing address of macro m in bits 12 + 8 m + 7 to 12 + 8 m
 =========  ==================================================================
@@ -330,8 +344,12 @@ chains are described in the hand-off files written after scan insertion.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchroniser in its
-own clock domain.
+Each reset is asserted asynchronously. ``rst_n`` and ``reg_rst_n`` are released
+through synchronisers in their own clock domains. ``trst_n`` resets the TAP
+directly, and the TAP follows ``tms`` from the first rising edge of ``tck`` after
+``trst_n`` rises. ``tms`` must be high while ``trst_n`` rises, because a release
+next to a rising edge of ``tck`` with ``tms`` low can leave the TAP in no defined
+state.
 
 =======================  =====================================================================
 Reset alone              Outcome
@@ -339,13 +357,19 @@ Reset alone              Outcome
 ``rst_n`` (core)         Lanes, merge, output buffer, index, timebase and registers return to
                          their reset values. ``m_axis_tvalid`` is low from the first edge of
                          ``clk`` at which ``rst_n`` is low, so a block in transfer is cut off
-                         without ``m_axis_tlast``. A register request is held: ``reg_ack``
-                         falls within one ``reg_clk`` cycle and stays low while the core is
-                         in reset, and a request still held high is performed once more
-                         after the core reset ends, whether or not it had been performed and
-                         acknowledged before, since the reset cleared its effect. The stream restarts at offset 0 with
-                         a new index record and sequence numbers from 0.
-``reg_rst_n`` (port)     ``reg_ack`` is low. A request in flight is either performed in full
+                         without ``m_axis_tlast``. The stream restarts at offset 0 with a new
+                         index record and sequence numbers from 0. ``reg_ack`` is low from
+                         the first rising edge of ``reg_clk`` after ``rst_n`` falls. Let R1
+                         and R2 be the first two rising edges of ``reg_clk`` after ``rst_n``
+                         rises. ``reg_ack`` stays low at least until R2. A register request
+                         that the host lowers before R1 is not performed again. One still
+                         held high at R2 is performed once more, with the direction, address
+                         and data that it started with, whether or not it had been performed
+                         and acknowledged before, since the reset cleared its effect. One
+                         lowered between R1 and R2 may be performed or not. No request is
+                         acknowledged after ``reg_req`` has fallen.
+``reg_rst_n`` (port)     ``reg_ack`` is low from the first rising edge of ``reg_clk`` after
+                         ``reg_rst_n`` falls. A request in flight is either performed in full
                          or not at all, and is not acknowledged. The registers keep their
                          values. After the reset ends, a request is accepted only on a rise
                          of ``reg_req``, so a request held high through the reset is ignored

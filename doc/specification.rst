@@ -131,16 +131,23 @@ mbist      BIST request active: every clock gate open and every SRAM on its BIST
 =========  ===========================================================================
 
 A register request crosses into the core through a two-flop synchroniser, and the
-acknowledge returns the same way. Address, write data and read data are held
-stable while they cross. The BIST request from the TAP crosses the same way, and
-the results are read only after the synchronised done. ``test_mode`` is static
-while it is used.
+acknowledge returns the same way. When a request starts, the port takes direction,
+address and write data from its pins into ``reg_clk`` registers, and the core
+captures the access from those registers. They hold until the next request
+starts, which waits until the core's acknowledge of the current one has fallen.
+Read data is held in the core from the access until the next read. The BIST
+request from the TAP crosses into the core through a two-flop synchroniser as
+well, and the results are read only after the synchronised done. ``test_mode`` is
+static while it is used.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchroniser in its own domain. The core logic uses the synchronised reset as a
-synchronous reset, because the kit's scan flops have no asynchronous reset. The
-top delays each lane's reset by one register, so that the partition gets a reset
-that is already synchronous and close to its pin.
+Each reset is asserted asynchronously. ``rst_n`` and ``reg_rst_n`` are released
+through a two-flop synchroniser in their own domains, and the core logic uses the
+synchronised reset as a synchronous reset, because the kit's scan flops have no
+asynchronous reset. The top delays each lane's reset by one register, so that the
+partition gets a reset that is already synchronous and close to its pin.
+``trst_n`` has no synchroniser and resets the TAP's flops directly. The TAP
+follows the first rising edge of ``tck`` after ``trst_n`` rises, and ``tms`` must
+be high while ``trst_n`` rises.
 
 Clock gates stop each partition while its lane is stopped, and stop the
 configuration registers and the index between writes. While the BIST request is

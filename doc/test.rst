@@ -108,7 +108,11 @@ It then loads MBIST_STATUS and captures it until bit 0 (done) is 1. A capture
 before that returns 0 in every bit, so the first 12 bits (done and the fail bits)
 are enough while polling. The full 100-bit register then gives the fail bit and
 the first failing address of each macro. A run takes about 2,600 cycles of
-``clk``. The SRAM contents are lost, so a core reset must follow.
+``clk``. The SRAM contents are lost, so the tester then clears the run bit (an
+Update-DR of 0 in MBIST_CTRL, ``trst_n`` or Test-Logic-Reset) and applies a core
+reset. The run bit must be 0 before that reset, because a core reset that ends
+with the run bit at 1 starts another run, and the block does not code while the
+run bit is 1.
 
 Test simulations
 ----------------
