@@ -8,7 +8,8 @@ plan added the cases C1 to C4. The cases R12 to R14 came from reading the first 
 pass of the top (run top-08) against the requirements and the plan, and changed the
 plan after it. R15 came from the top's build on the partition's rewritten views
 (runs signoff-09 and top-13), which the top's flow, sign-off and hand-off had not read
-alike. The column *Covered by* names the testbench run (``+test=NAME`` of
+alike. R16 came from core resets played against the register port as the host ends
+a request, which the plan's reset table had not covered. The column *Covered by* names the testbench run (``+test=NAME`` of
 ``tb/wfc_top_tb.sv``), the model test (``model/test_model.py``), or the flow run or
 check that shows the case.
 
@@ -92,6 +93,12 @@ R15    medium    The top was built on one model of the            One model from
                  and the views read setup up to 11.5 ps           modes' hold repairs as in flat timing            record_word_q[47]``, -2.13 ps in run
                  optimistic at partition outputs into long top                                                     top-13). Run signoff-11 (release 1.2)
                  nets
+R16    high      A core reset as the host lowered ``reg_req``     The port takes the access fields into            ``reg_resets`` plays both cases twelve
+                 left the port's request flag high, so the core   ``reg_clk`` registers when a request starts; a   times with varied reset lengths and
+                 saw a new request after the reset and sampled    core reset ends the request, which is repeated   phases, and reads CTRL, CODE, CFG_COUNT
+                 the pins again: an unrequested write (CTRL 0xF)  only if ``reg_req`` is still high when the       and ID back
+                 or a finished one performed twice; and           reset ends; ``reg_ack`` rises only while
+                 ``reg_ack`` rose with ``reg_req`` low            ``reg_req`` has stayed high since the start
 =====  ========  ===============================================  ===============================================  ==========================================
 
 The overflow of a 41-bit signed dtime needs a pause of about 17 minutes of core

@@ -376,7 +376,7 @@ boundary setup     +109.4            +65.4             +11.3             +6.9
                    (cfg_umax[5])     (cfg_umax[5])     (u_lane1/         (u_lane3/
                                                        scan_in[0])       bist_done)
 boundary hold      +26.6             +14.9             +12.6             +3.9
-                   (u_lane1/         (u_lane1/         (u_lane3/         (u_lane0/stat_
+                   (u_lane1/         (u_lane1/         (u_lane3/         (u_lane0/stat\_
                    blk_data[41])     blk_data[16])     scan_out[2])      drop_channel[1])
 top setup          0.0               -4.0              0.0               -4.0
 top hold           -2.3              +4.2              -2.3              +4.2
@@ -411,7 +411,7 @@ boundary setup     +12.1             +6.8              +3.3              +11.5
                    (u_lane1/         (u_lane3/         (u_lane3/         (u_lane3/
                    scan_in[0])       bist_done)        bist_done)        bist_done)
 boundary hold      +12.7             +3.9              +5.6              +3.5
-                   (u_lane3/         (u_lane0/stat_    (u_lane0/rst_n)   (u_lane3/rst_n)
+                   (u_lane3/         (u_lane0/stat\_   (u_lane0/rst_n)   (u_lane3/rst_n)
                    scan_out[2])      drop_channel[1])
 pins over 2 ps     not counted       not counted       38 setup,         13 setup,
                                                        130 hold          70 hold
@@ -434,7 +434,7 @@ With the input pins' ranges and the views for stitched timing (run views-02,
 Check              views, SS         views, FF         stitched, SS      stitched, FF
 =================  ================  ================  ================  ================
 boundary setup     +3.3              +11.5             +0.5              +0.1
-                   (u_lane3/         (u_lane3/         (u_lane0/         (u_lane3/stat_
+                   (u_lane3/         (u_lane3/         (u_lane0/         (u_lane3/stat\_
                    bist_done)        bist_done)        blk_data[22])     drop_channel[1])
 boundary hold      +2.0              +1.8              +0.1              +1.1
                    (u_lane3/         (u_lane3/         (u_lane0/         (u_lane3/
