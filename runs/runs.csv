@@ -50,3 +50,4 @@ top-13,wfc_top,top built on the rewritten partition views with port buffers (cop
 top-14,wfc_top,fd151b6 from synthesis in the same folder: 6 markers at s_axis3_tdata[10] against a VDD strap's end through both ECO routings; each ECO routing in one start; 7 ECO delay buffers; flat timing PASS (skew 93.8 ps at SS and 78.7 ps at FF); make handoff PASS,+14.5 (flat),,+3.1 (flat FF every mode),0 (global route),6 markers (router),
 signoff-11,wfc_lane,make signoff from a clean clone of b9e716e at 12 threads (release 1.2): final database and full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-11,wfc_top,make signoff from a clean clone of b9e716e at 12 threads (release 1.2): top on the rewritten views with 596 port buffers; routed with no marker after 8 passes; each ECO routing in one start (3 ECO delay buffers); full sign-off (SIGNOFF OPEN: mutants and drc open); flat skew 88.2 ps at SS; make handoff PASS,+5.5,0.0,+2.5 (FF every mode; flat +2.5),0 (global route),0 markers (router); 1139 DRC markers (M4.W.3; tool row),4840.4
+signoff-12,wfc_lane,make signoff from a fresh clone of 2307ead at 12 threads (repaired register port; partition RTL unchanged): rebuilt from synthesis; full sign-off (SIGNOFF PASS); layout equal to release 1.2's,+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4

@@ -14,22 +14,33 @@ memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 
 ## Status
 
-**The block is not signed off.** The partition `wfc_lane` is signed off (SIGNOFF PASS,
-also with `--release`). The top `wfc_top` gives SIGNOFF OPEN with two pending rows,
-unchanged since release 1.0, and SIGNOFF FAIL with `--release` on those two alone: its
-mutants (25 of 30 caught against a bar of 26; five survivors that no port shows, three
-attempts recorded) and its DRC run, a `tool:` row (the deck draws the kit SRAMs inside
-the partitions without their pins and reads 1,139 markers of M4.W.3 there; the stand-in
-`scripts/drc_sram_pins.sh` with the pins drawn finds none). Everything else passes: the
-specification, reference model, RTL (frozen since 6034c17), self-checking bench,
+**The block is not signed off.** The register port of the top was repaired at commit
+da45f15 (`doc/design_review.rst`, R16): a core reset that came as the host ended a
+request no longer repeats a finished access or performs one never requested, and
+`reg_ack` rises only while `reg_req` is held. The bench, coverage and mutants pass on the
+repaired RTL as before, the bench's new run `reg_resets` among them. Run signoff-12
+(`runs/signoff-12.rst`), `make signoff` of commit 2307ead from a fresh clone, rebuilt
+both levels: the partition `wfc_lane` gives SIGNOFF PASS with a layout equal to release
+1.2's; **the top's layout of the repaired RTL has not been signed off yet** (see the run
+record for how far it got). The top's figures on this page are still those of release
+1.2, of the RTL before the repair.
+
+In release 1.2 the top `wfc_top` gave SIGNOFF OPEN with two pending rows, unchanged
+since release 1.0, and SIGNOFF FAIL with `--release` on those two alone: its mutants (25
+of 30 caught against a bar of 26; five survivors that no port shows, three attempts
+recorded; the same 25 of 30 on the repaired RTL) and its DRC run, a `tool:` row (the deck
+draws the kit SRAMs inside the partitions without their pins and reads 1,139 markers of
+M4.W.3 there; the stand-in `scripts/drc_sram_pins.sh` with the pins drawn finds none).
+Everything else passed: the specification, reference model, RTL, self-checking bench,
 constraints of every mode, both levels' layout, and the own checks (scan shift through
 33 chains, gate-level BIST and TAP, the reset run, flat timing of both levels, the targets
 that `signoff` does not measure).
 
-The figures on this page come from run signoff-11 (`runs/signoff-11.rst`), release 1.2:
-`make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit b9e716e from a
-clean clone, with `make handoff` and `signoff run --release` of both levels on the same
-databases. Later commits change only records and documents.
+The top's figures on this page come from run signoff-11 (`runs/signoff-11.rst`), release
+1.2: `make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit b9e716e
+from a clean clone, with `make handoff` and `signoff run --release` of both levels on the
+same databases. The partition's figures are the same in run signoff-12, its power aside
+(27.40 mW with the new bench's workload).
 
 ## Releases
 
@@ -118,7 +129,7 @@ benches, `signoff run --only lock,design,bench,coverage,mutants` on each level, 
 ci-place`, the partition's placement and views with the top's synthesis, the
 partition's and the top's `signoff run --early`, and the floorplan check. A failed part
 has its log printed and stops only the parts that need its results; the run closes with
-a table of the parts and fails when any part failed or could not start. The last clean clone run, of commit fdaf981 (the flow of release 1.2), passed all eight parts in 5.5 minutes (331 s) beside the release run's partition build; earlier timings are in `runs/history.md`.
+a table of the parts and fails when any part failed or could not start. The last clean clone run, of commit 2307ead (the repaired register port), passed all eight parts in 20.4 minutes (1,223 s for the longest part) beside a partition build at twelve threads, which slowed it about fourfold; the run of fdaf981 took 5.5 minutes (331 s); earlier timings are in `runs/history.md`.
 
 ## Building
 

@@ -124,6 +124,15 @@ again. Two changes of the top followed, neither touching the partition (commit
   stopped part way and started again reported false failures in every disabled lane,
   whose BIST engine kept a read check pending; the bench run `mbist_restart` shows it.
 
+A third change of the top's register port followed at commit da45f15, asked for by the
+bench run `reg_resets`: a core reset that came as the host lowered `reg_req` made the
+core sample the pins again (an unrequested write of CTRL, or a finished CODE write
+performed twice), and `reg_ack` rose with `reg_req` low. The request now carries its
+fields in `reg_clk` registers, a core reset ends it and repeats it only while
+`reg_req` is still high, and `reg_ack` rises only while `reg_req` has stayed high since
+the start (design review R16). The partition's RTL is unchanged; both levels were built
+and signed off again in run signoff-12.
+
 The top's planned size was corrected at the first synthesis from 13,000 to 30,000
 cells of its own (the timebase's start-time store and the merge), as the locked
 limits now state.
