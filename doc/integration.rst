@@ -672,8 +672,12 @@ and is set at chip integration. The Test chapter gives the procedures.
 Known misses
 ------------
 
-The block is not signed off. Run signoff-11 (release 1.2, a clean-checkout ``make
-signoff`` of commit b9e716e, ``runs/signoff-11.rst``) gives these results. The
+The block is not signed off. The register port was repaired at commit da45f15 (the
+Interface chapter's Register port and Resets sections state its behaviour), and the
+top's layout of the repaired RTL has not been signed off yet (``runs/signoff-12.rst``).
+Until it is, the hand-off files of release 1.2 are of the RTL before the repair, and the
+results below are those of release 1.2. Run signoff-11 (release 1.2, a clean-checkout
+``make signoff`` of commit b9e716e, ``runs/signoff-11.rst``) gives these results. The
 partition passes sign-off, also with the release bars. The top's full ``signoff run``
 gives SIGNOFF OPEN: 27 checks pass and two stand open in ``signoff/pending`` with their
 figures:

@@ -26,3 +26,27 @@ Top
 in ``func`` after the tree's repair, hold +10.0 ps, the flow's margin, after the last
 mode's hold repair), global routing without overflow (11.08% of capacity used), and detailed routing 1,561 markers after its second pass
 at 04:30, about three times slower a pass on this machine than in run signoff-11.
+
+Detailed routing ended without a marker (10 markers from its fifth pass, 0 at the end,
+about 04:48). ``eco-top`` read setup -26.3 ps at SS on its own extraction (56 endpoints,
+``u_out_buffer/queue_entry2[*]`` and ``u_merge/slot[0].block_time[*]``) and hold -5.8 ps,
+repaired setup to +7.8 ps with 39 resized cells, 5 buffers and 3 pin swaps, and fixed 12
+slew violations with 18 buffers (65 cells new, moved or resized, 122 nets routed again).
+Its detailed routing stopped in the first start on DRT-1231 (``Pin
+u_merge/slot\[0\].refund\[4\]$_SDFFCE_PN0P_/SE does not have access point``), as in run
+top-13, and the stage's retry started it again with the wires of that cell's nets destroyed.
+The second start stopped in its fourth pass (1,155, 80 and 63 markers after the first
+three) on the same error at another scan-enable pin, ``u_merge/slot\[0\].queue\[3\]\[14\]$_DFFE_PP_/SE``,
+and the retry began a third start at 05:35, with the wires of both cells' nets
+destroyed. Each start took 10 to 35 minutes on this machine.
+
+Where the run stood
+-------------------
+
+The run was stopped during the third start of ``eco-top``'s detailed routing, when the
+working time ran out, so ``eco-fix-top``, the top's ``signoff run``, flat timing and
+the own checks were not run on the repaired top. No figure of the repaired top's
+sign-off exists yet. The two DRT-1231 pins are scan-enable pins of ``u_merge``'s
+flops, like the ``SDFH`` pin of run top-13, although the threshold swaps now keep their
+wires (release 1.2's ECO routing needed one start): the cause is not yet traced for this
+layout.

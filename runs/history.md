@@ -130,8 +130,9 @@ core sample the pins again (an unrequested write of CTRL, or a finished CODE wri
 performed twice), and `reg_ack` rose with `reg_req` low. The request now carries its
 fields in `reg_clk` registers, a core reset ends it and repeats it only while
 `reg_req` is still high, and `reg_ack` rises only while `reg_req` has stayed high since
-the start (design review R16). The partition's RTL is unchanged; both levels were built
-and signed off again in run signoff-12.
+the start (design review R16). The partition's RTL is unchanged. Run signoff-12 built both
+levels again and signed the partition off; the top's sign-off of the repaired RTL is not
+finished (`runs/signoff-12.rst`).
 
 The top's planned size was corrected at the first synthesis from 13,000 to 30,000
 cells of its own (the timebase's start-time store and the merge), as the locked
