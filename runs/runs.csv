@@ -51,4 +51,4 @@ top-14,wfc_top,fd151b6 from synthesis in the same folder: 6 markers at s_axis3_t
 signoff-11,wfc_lane,make signoff from a clean clone of b9e716e at 12 threads (release 1.2): final database and full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-11,wfc_top,make signoff from a clean clone of b9e716e at 12 threads (release 1.2): top on the rewritten views with 596 port buffers; routed with no marker after 8 passes; each ECO routing in one start (3 ECO delay buffers); full sign-off (SIGNOFF OPEN: mutants and drc open); flat skew 88.2 ps at SS; make handoff PASS,+5.5,0.0,+2.5 (FF every mode; flat +2.5),0 (global route),0 markers (router); 1139 DRC markers (M4.W.3; tool row),4840.4
 signoff-12,wfc_lane,make signoff from a fresh clone of 2307ead at 12 threads (repaired register port; partition RTL unchanged): rebuilt from synthesis; full sign-off (SIGNOFF PASS); layout equal to release 1.2's,+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
-signoff-12,wfc_top,make signoff from a fresh clone of 2307ead at 12 threads (repaired register port): routed without marker after the main detailed routing; eco-top setup -26.3 to +7.8 ps on its own extraction; its detailed routing stopped twice on DRT-1231 at scan-enable pins and was stopped in its third start (no sign-off),-26.3 (eco extraction before repair),,-5.8 (eco extraction),0 (global route),0 markers (main routing),
+signoff-12,wfc_top,make signoff from a fresh clone of 2307ead at 12 threads (repaired register port): routed without marker after the main detailed routing; eco-top setup -26.3 to +7.8 ps on its own extraction; its detailed routing stopped twice on DRT-1231 at scan-enable pins and its third start routed with no marker; run stopped before eco-fix-top (no sign-off),-26.3 (eco extraction before repair),,-5.8 (eco extraction),0 (global route),0 markers (main routing),

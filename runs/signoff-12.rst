@@ -43,10 +43,11 @@ destroyed. Each start took 10 to 35 minutes on this machine.
 Where the run stood
 -------------------
 
-The run was stopped during the third start of ``eco-top``'s detailed routing, when the
-working time ran out, so ``eco-fix-top``, the top's ``signoff run``, flat timing and
-the own checks were not run on the repaired top. No figure of the repaired top's
-sign-off exists yet. The two DRT-1231 pins are scan-enable pins of ``u_merge``'s
-flops, like the ``SDFH`` pin of run top-13, although the threshold swaps now keep their
-wires (release 1.2's ECO routing needed one start): the cause is not yet traced for this
-layout.
+The third start routed without a marker after seven passes (1,175, 81, 64, 4, 3, 3 and
+0 markers), at about 06:00, and the stage went on to its fill and reports. The run was
+then stopped when the working time ran out, so ``eco-fix-top``, the top's ``signoff
+run``, flat timing and the own checks were not run on the repaired top, and no figure
+of the repaired top's sign-off exists yet. The two DRT-1231 pins are scan-enable pins of
+``u_merge``'s flops, like the ``SDFH`` pin of run top-13, although the threshold swaps
+now keep their wires (release 1.2's ECO routing needed one start): the cause is not yet
+traced for this layout.

@@ -129,7 +129,7 @@ benches, `signoff run --only lock,design,bench,coverage,mutants` on each level, 
 ci-place`, the partition's placement and views with the top's synthesis, the
 partition's and the top's `signoff run --early`, and the floorplan check. A failed part
 has its log printed and stops only the parts that need its results; the run closes with
-a table of the parts and fails when any part failed or could not start. The last clean clone run, of commit 2307ead (the repaired register port), passed all eight parts in 20.4 minutes (1,223 s for the longest part) beside a partition build at twelve threads, which slowed it about fourfold; the run of fdaf981 took 5.5 minutes (331 s); earlier timings are in `runs/history.md`.
+a table of the parts and fails when any part failed or could not start. The last clean clone run, of commit 3831ee7 (the repaired register port and its records), passed all eight parts, the longest in 14.5 minutes (869 s) beside the top's ECO routing at twelve threads; the run of fdaf981 took 5.5 minutes (331 s) beside the partition's build; earlier timings are in `runs/history.md`.
 
 ## Building
 
