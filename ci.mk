@@ -55,7 +55,7 @@ ci-parts: ci-units ci-function ci-early ci-floorplan
 
 ci-units:
 	$(call ci_part,units,python3 model/test_model.py && bash tests/lane/run.sh && bash tests/stream/run.sh \
-		&& bash tests/ctrl/run.sh && bash scripts/xcheck.sh)
+		&& bash tests/ctrl/run.sh && bash tests/chains/run.sh && bash scripts/xcheck.sh)
 
 ci-function: ci-function-lane ci-function-top
 

@@ -392,7 +392,11 @@ hand-off description ``build/wfc_lane/views/wfc_lane_chains.txt``: a line for ea
 chain, then for each flop its chain, its position from ``scan_in``, whether its QN
 is the inverse of the bit shifted in (1) or equal to it (0), and its name.
 ``scripts/scan_shift.sh`` shifts through every chain of the final netlist and holds
-the chains it traces there to this description.
+the chains it traces there (``scripts/netlist_chains.py``, across strings of up to 64
+buffers or inverters between two scan elements) to this description.
+``tests/chains/run.sh`` (in ``make ci``) runs that trace on a chain through six buffers,
+which it must find, and on the same chain with one buffer's input open, which it must
+not.
 
 Clock tree
 ----------

@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_chains import parse  # noqa: E402
+from netlist_chains import BUFFER_DEPTH, parse  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d")
 LATCH = re.compile(r"^D([HL])Lx\d")
@@ -94,7 +94,7 @@ def trace(module, port, partitions, descriptions):
         if not steps:
             for cell, instance, pin, connections in module.loads.get(net, []):
                 if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A" and \
-                        leads_to_scan(module, connections.get("Y"), partitions, 6):
+                        leads_to_scan(module, connections.get("Y"), partitions, BUFFER_DEPTH):
                     steps.append(("buffer", cell, instance, connections))
         if len(steps) != 1:
             return elements, None, f"{len(steps)} scan loads on net {net} after {len(elements)} elements", parity

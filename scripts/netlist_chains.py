@@ -8,6 +8,10 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 LATCH = re.compile(r"^D[HL]Lx\d")
 BUFFER = re.compile(r"^(BUF|HB\d|INV)")
+# Buffers and inverters followed from one scan element to the next. Hold repair strings them on shift paths:
+# five in a row stand between u_index/_0094_'s flop and the next scan input of the top in run signoff-13, where
+# the bound of 4 used before stopped the trace of three top chains. The bound only ends a loop.
+BUFFER_DEPTH = 64
 
 
 # net bits of a connection, most significant first
@@ -108,7 +112,7 @@ def trace(modules, top, partition_chains):
                 break
             steps = scan_steps(loads, net, partition_chains)
             if not steps:
-                steps = [step for step in buffer_steps(loads, net) if leads_to_scan(loads, step[0], partition_chains, 4)]
+                steps = [step for step in buffer_steps(loads, net) if leads_to_scan(loads, step[0], partition_chains, BUFFER_DEPTH)]
             if len(steps) != 1 or steps[0][0] is None:
                 break
             net, flop_count, latch_count = steps[0]
