@@ -90,7 +90,9 @@ def ends_at_port(net):
     return [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out[")]
 
 
-def next_steps(net, partition_chains, depth=4):
+# Hold repair strings buffers on shift paths: five in a row stand before a scan input of the top in run
+# signoff-13, where the bound of 4 used before lost three top chains. The bound only ends a loop.
+def next_steps(net, partition_chains, depth=64):
     steps = scan_loads(net, partition_chains)
     if steps or depth == 0:
         return steps
