@@ -42,7 +42,8 @@ LATER_STAGES = clean_floorplan clean_place clean_cts clean_route clean_finish
 
 .PHONY: synth-lane floorplan-lane place-lane abstract-lane timing-lane check-floorplan-lane
 .PHONY: cts-lane route-lane final-lane chains-lane eco-lane views-lane
-.PHONY: synth-top floorplan-top place-top timing-top check-floorplan-top cts-top route-top final-top eco-top eco-fix-top bump-sources
+.PHONY: synth-top floorplan-top place-top timing-top check-floorplan-top cts-top route-top final-top eco-top eco-fix-top
+.PHONY: eco-clock-top bump-sources
 .PHONY: eco-correlation
 .PHONY: ci-place clean-lane clean-top
 
@@ -300,6 +301,40 @@ eco-fix-top:
 		$(call orfs,wfc_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 		sha1sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/5_fix.done && \
 		cp $(TOP_RESULTS)/5_fix.done $(TOP_RESULTS)/5_eco.done; \
+	fi
+	cp -p $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp -p $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+
+# The threshold ECO on the lane clock feeds (flow/common/eco_clock_vt.tcl), on eco-fix-top's result: each lane
+# clock gate and the buffers that feed it alone take their SLVT twins, which pulls the partitions' clocks in
+# towards the top's registers without a new wire (run signoff-13: skew across the hierarchy 102.7 ps at SS before,
+# 85.3 ps with the swaps). The new extraction is timed in every mode at SS and FF as in eco-fix-top; its result's
+# digest (5_clock.done, also written to 5_fix.done and 5_eco.done) keeps this stage and the two before it from
+# running again on it.
+CLOCK_VT := $(TOP)/clock_vt
+eco-clock-top:
+	if [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" = "$$(cat $(TOP_RESULTS)/5_clock.done 2>/dev/null)" ]; then \
+		echo "eco-clock-top: the routed database is this stage's already"; \
+	elif [ "$$(sha1sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/5_fix.done 2>/dev/null)" ]; then \
+		echo "eco-clock-top: the routed database is not eco-fix-top's result (make eco-fix-top first)"; exit 1; \
+	else \
+		rm -rf $(CLOCK_VT) && mkdir -p $(CLOCK_VT) && \
+		cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_before_clock.odb && \
+		if ! CLOCK_VT_DB=$(TOP_RESULTS)/5_2_route.odb CLOCK_VT_LIST=$(CLOCK_VT)/swaps.txt \
+			openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/eco_clock_vt.tcl > $(CLOCK_VT)/swap.log 2>&1; then \
+			tail -5 $(CLOCK_VT)/swap.log; \
+			cp -p $(TOP_RESULTS)/5_2_route_before_clock.odb $(TOP_RESULTS)/5_2_route.odb; exit 1; \
+		fi; \
+		tail -1 $(CLOCK_VT)/swap.log; \
+		THREADS=$(THREADS) python3 flow/common/eco_fix_plan.py verify $(TOP_RESULTS)/5_2_route.odb $(CLOCK_VT)/verify $(VIEWS) \
+			> $(CLOCK_VT)/verify.log 2>&1; \
+		status=$$?; cat $(CLOCK_VT)/verify.log; \
+		if [ $$status = 1 ]; then echo "eco-clock-top: negative slack on the top's own extraction, for sign-off to judge"; \
+		elif [ $$status != 0 ]; then cp -p $(TOP_RESULTS)/5_2_route_before_clock.odb $(TOP_RESULTS)/5_2_route.odb; exit 1; fi; \
+		$(call orfs,wfc_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+		sha1sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/5_clock.done && \
+		cp $(TOP_RESULTS)/5_clock.done $(TOP_RESULTS)/5_fix.done && \
+		cp $(TOP_RESULTS)/5_clock.done $(TOP_RESULTS)/5_eco.done; \
 	fi
 	cp -p $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp -p $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds

@@ -3,7 +3,7 @@
 SIGNOFF_RUN := $(BUILD)/signoff-run
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 SIGNOFF_LANE_STAGES := final-lane eco-lane
-SIGNOFF_TOP_STAGES := final-top eco-top eco-fix-top
+SIGNOFF_TOP_STAGES := final-top eco-top eco-fix-top eco-clock-top
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS :=
 
