@@ -7,6 +7,7 @@
 #   port_references             the register clock pins that the SDC's port budgets count from
 #   top_slacks INSTANCES        {setup hold setup_kind hold_kind}, the worst over the endpoints outside the
 #                               partitions, with the kind of each worst path (see path_kind)
+#   top_slacks_by_kind INSTANCES {kind {setup hold}} over the same endpoints, the worst of each kind of path
 # A figure is "none" where no constrained path passes.
 
 # The worst setup and hold path through a partition pin: a pin of a view is a leaf pin, whose inputs end
@@ -104,3 +105,43 @@ proc top_slacks {instances} {
     return [concat $worst $kinds]
 }
 
+
+# The worst setup and hold over the top's own endpoints for each kind of path. A session with the views takes its
+# port budgets from another reference pin than flat timing does, so its port paths are shifted before they are
+# compared (scripts/handoff_check_timing.tcl), and the worst after that shift can be of another kind than the
+# worst before it (run signoff-13: a register path of 24.9 ps was the worst with the views, while the paths from
+# m_axis_tready, shifted to the flat reference, read less). Paths from the input ports and to the output ports
+# are searched apart, so that a worse path of another kind at the same endpoint hides none of them.
+proc top_slacks_by_kind {instances} {
+    set ends {}
+    foreach pin [all_registers -data_pins] {
+        if {[lindex [split [get_full_name $pin] /] 0] ni $instances} {
+            lappend ends $pin
+        }
+    }
+    foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*"] {
+        lappend ends {*}[get_pins -of_objects $cell -filter "direction == input"]
+    }
+    set found {}
+    foreach side {max min} index {0 1} {
+        set path_ends [concat \
+            [find_timing_paths -to $ends -path_delay $side -group_path_count 400 -endpoint_path_count 4] \
+            [find_timing_paths -from [all_inputs] -to $ends -path_delay $side -group_path_count 100 -endpoint_path_count 1] \
+            [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100 -endpoint_path_count 1]]
+        foreach path_end $path_ends {
+            set value [get_property $path_end slack]
+            if {![string is double -strict $value]} {
+                continue
+            }
+            set kind [path_kind $path_end]
+            if {![dict exists $found $kind]} {
+                dict set found $kind {none none}
+            }
+            set known [lindex [dict get $found $kind] $index]
+            if {$known eq "none" || $value < $known} {
+                dict set found $kind [lreplace [dict get $found $kind] $index $index [format %.1f $value]]
+            }
+        }
+    }
+    return $found
+}

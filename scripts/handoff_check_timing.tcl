@@ -129,6 +129,7 @@ if {$level ne "wfc_top"} {
 source [file join [file dirname [info script]] boundary_slack.tcl]
 set boundary [boundary_slacks $lane_instances]
 set top [top_slacks $lane_instances]
+set top_kinds [top_slacks_by_kind $lane_instances]
 set worst_boundary {none none}
 dict for {pin figures} $boundary {
     foreach index {0 1} {
@@ -259,22 +260,42 @@ if {$mode ni {func mbist}} {
             lappend failures "boundary $check at $pin [format %.1f $view] ps with the views, [format %.1f $flat] ps flat"
         }
     }
-    # The top's own endpoints: the worst setup and hold over them, a path from or to a port taken at the flat
-    # timing's reference pin as above. Taken without that, the paths from m_axis_tready read setup 11.6 ps
-    # better with the views than flat at SS on the first top with port buffers (run top-13), whose flat
-    # reference pin lay 14.5 ps later.
-    foreach check {setup hold} view [lrange $top 0 1] flat [lrange $flat_top 0 1] \
-            kind [lrange $top 2 3] flat_kind [lrange $flat_top 2 3] index {0 1} {
+    # The top's own endpoints: the worst setup and hold over them, each kind of path from or to a port taken
+    # at the flat timing's reference pin as above before the worst is chosen. Taken without that, the paths from
+    # m_axis_tready read setup 11.6 ps better with the views than flat at SS on the first top with port buffers
+    # (run top-13), whose flat reference pin lay 14.5 ps later; and with the shift applied only to the worst
+    # path before it (to 1.2), a register path of 24.9 ps was compared with those paths' 9.2 ps flat (run
+    # signoff-13).
+    foreach check {setup hold} flat [lrange $flat_top 0 1] flat_kind [lrange $flat_top 2 3] index {0 1} {
+        set view none
+        set kind none
+        dict for {path_kind figures} $top_kinds {
+            set value [lindex $figures $index]
+            if {$value eq "none"} {
+                continue
+            }
+            if {$path_kind ne "reg"} {
+                if {![dict exists $shifts $path_kind]} {
+                    lappend failures "top $check: no reference pin for a path of kind $path_kind"
+                    continue
+                }
+                set value [expr {$value + [lindex [dict get $shifts $path_kind] $index]}]
+            }
+            if {$view eq "none" || $value < $view} {
+                set view [format %.1f $value]
+                set kind $path_kind
+            }
+        }
+        # the worst path over all kinds must be found again as its kind's worst, else the search above missed it
+        set overall [lindex $top $index]
+        set overall_kind [lindex $top [expr {$index + 2}]]
+        if {$overall ne "none" && (![dict exists $top_kinds $overall_kind] ||
+                [lindex [dict get $top_kinds $overall_kind] $index] ne $overall)} {
+            lappend failures "top $check: the worst path ($overall ps, $overall_kind) not found as its kind's worst"
+        }
         if {$view eq "none" || $flat eq "none" || $flat eq ""} {
             lappend failures "top $check $view with the views, $flat flat"
             continue
-        }
-        if {$kind ne "reg"} {
-            if {![dict exists $shifts $kind]} {
-                lappend failures "top $check: no reference pin for a path of kind $kind"
-                continue
-            }
-            set view [format %.1f [expr {$view + [lindex [dict get $shifts $kind] $index]}]]
         }
         puts [format "%-14s %6s %10.1f %10.1f %10.1f  %s (views), %s (flat)" "top $check" "" $view $flat \
             [expr {$view - $flat}] $kind $flat_kind]
