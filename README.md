@@ -15,32 +15,18 @@ memory BIST. The block is built in ASAP7 at 1.0625 GHz (941 ps), so it takes
 ## Status
 
 **The block is not signed off.** The register port of the top was repaired at commit
-da45f15 (`doc/design_review.rst`, R16): a core reset that came as the host ended a
-request no longer repeats a finished access or performs one never requested, and
-`reg_ack` rises only while `reg_req` is held. The bench, coverage and mutants pass on the
-repaired RTL as before, the bench's new run `reg_resets` among them. Run signoff-12
-(`runs/signoff-12.rst`), `make signoff` of commit 2307ead from a fresh clone, rebuilt
-both levels: the partition `wfc_lane` gives SIGNOFF PASS with a layout equal to release
-1.2's; **the top's layout of the repaired RTL has not been signed off yet** (see the run
-record for how far it got). The top's figures on this page are still those of release
-1.2, of the RTL before the repair.
-
-In release 1.2 the top `wfc_top` gave SIGNOFF OPEN with two pending rows, unchanged
-since release 1.0, and SIGNOFF FAIL with `--release` on those two alone: its mutants (25
-of 30 caught against a bar of 26; five survivors that no port shows, three attempts
-recorded; the same 25 of 30 on the repaired RTL) and its DRC run, a `tool:` row (the deck
-draws the kit SRAMs inside the partitions without their pins and reads 1,139 markers of
-M4.W.3 there; the stand-in `scripts/drc_sram_pins.sh` with the pins drawn finds none).
-Everything else passed: the specification, reference model, RTL, self-checking bench,
-constraints of every mode, both levels' layout, and the own checks (scan shift through
-33 chains, gate-level BIST and TAP, the reset run, flat timing of both levels, the targets
-that `signoff` does not measure).
-
-The top's figures on this page come from run signoff-11 (`runs/signoff-11.rst`), release
-1.2: `make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit b9e716e
-from a clean clone, with `make handoff` and `signoff run --release` of both levels on the
-same databases. The partition's figures are the same in run signoff-12, its power aside
-(27.40 mW with the new bench's workload).
+da45f15 (`doc/design_review.rst`, R16). Run signoff-14 (`runs/signoff-14.rst`), `make
+signoff` of commit f077321, laid out the repaired top with a threshold ECO on the lane
+clock feeds (`make eco-clock-top`): the partition gives SIGNOFF PASS; the top gives
+SIGNOFF OPEN with only its two pending rows (mutants 25 of 30; DRC, a `tool:` row, 1,025
+markers of M4.W.3 at the partitions' SRAMs, the stand-in `scripts/drc_sram_pins.sh`
+finding none); every own check passes, flat timing of both levels included (setup
++22.0 ps, hold +2.0 ps, skew across the hierarchy 85.3 ps at SS and 74.2 ps at FF).
+Without that ECO (run signoff-13) flat timing read 102.7 ps of skew at SS, over the
+100 ps target. `make handoff` and `signoff run --release` have not been run on these
+databases, so no release 1.3 exists, and the Targets table and the integration notes
+below still give release 1.2's figures (run signoff-11, commit b9e716e), of the RTL
+before the repair. The last clean-clone CI, of ed5608d, passed 8 of 8 parts.
 
 ## Releases
 
