@@ -42,6 +42,7 @@ module wfc_regs (
     wire ack_sync;
     reg  armed;
     reg  redo;
+    reg  repeat_open;
     reg  request;
     reg  held;
     reg  [31:0] rdata_hold;
@@ -66,9 +67,13 @@ module wfc_regs (
     // A core reset ends the request being served (core_ready, from rst_n, falls
     // at once and rises two reg_clk edges after rst_n rises, together with
     // req_sync's view of reg_req at the first edge after the reset). The request
-    // is served once more, with the fields it started with, only if reg_req is
-    // still seen high then; a request that the host lowered is not served again.
-    wire idle = ~request & ~ack_sync & core_ready;
+    // is served once more, with the fields it started with, only if reg_req has
+    // been high at every edge since. redo looks at the pin as well as at
+    // req_sync, because req_sync lags by two edges and would repeat a request
+    // that the host has already lowered and replaced with its next one.
+    // A repeated access may be lowered before its acknowledge comes, so the
+    // next start also waits until that acknowledge has been seen (repeat_open).
+    wire idle = ~request & ~ack_sync & ~repeat_open & core_ready;
     wire start = armed & req_sync & idle;
     wire restart = redo & req_sync & idle;
 
@@ -85,12 +90,24 @@ module wfc_regs (
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
             redo <= 1'b0;
-        end else if (!req_sync) begin
+        end else if (!req_sync | !reg_req) begin
             redo <= 1'b0;
         end else if (!core_ready) begin
             redo <= redo | request;
         end else if (restart) begin
             redo <= 1'b0;
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            repeat_open <= 1'b0;
+        end else if (!core_ready) begin
+            repeat_open <= 1'b0;
+        end else if (restart) begin
+            repeat_open <= 1'b1;
+        end else if (ack_sync) begin
+            repeat_open <= 1'b0;
         end
     end
 
