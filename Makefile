@@ -27,7 +27,10 @@ MODES := func shift capture mbist
 inputs_digest = find $(1) -type f -print0 | sort -z | xargs -0 sha1sum | sed 's| $(CURDIR)/| |' | sha1sum | cut -c1-40
 stale = [ "$$($(call inputs_digest,$(2)))" != "$$(cat $(1).inputs 2>/dev/null)" ]
 stamp = $(call inputs_digest,$(2)) > $(1).inputs
-SYNTH_INPUTS = flow/common/config.mk flow/$(1)/config.mk rtl
+# the partition's synthesis reads only the RTL files named in its config, so a change to the top's RTL keeps it
+SYNTH_RTL_wfc_lane := $(addprefix rtl/,$(shell grep -o '[a-z0-9_]*\.v\b' flow/wfc_lane/config.mk))
+SYNTH_RTL_wfc_top := rtl
+SYNTH_INPUTS = flow/common/config.mk flow/$(1)/config.mk $(SYNTH_RTL_$(1))
 # ORFS itself compares dates: where a level's inputs are unchanged in content, its kept results are dated now
 # before each stage, so that a new checkout, or an edit made while a long stage runs, does not start the flow
 # again from synthesis (an edited constraint file did that once in run top-08)
