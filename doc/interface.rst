@@ -58,7 +58,8 @@ core reset ends or after the lane is enabled. Every later sample whose ``tid``
 equals the slot counter is accepted and belongs to channel ``tid``. A sample whose
 ``tid`` differs from the slot counter is dropped and counted in ``SLOT_ERRL``.
 While a disable is pending, samples are checked and counted until no block of the
-lane is open. An edge without a sample leaves the state of the channel of that slot
+lane is open, and a sample in the five edges after that may be counted or not.
+An edge without a sample leaves the state of the channel of that slot
 unchanged.
 
 Each channel collects its accepted samples into blocks of 256. Block boundaries
