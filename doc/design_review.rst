@@ -95,10 +95,14 @@ R15    medium    The top was built on one model of the            One model from
                  nets
 R16    high      A core reset as the host lowered ``reg_req``     The port takes the access fields into            ``reg_resets`` plays both cases twelve
                  left the port's request flag high, so the core   ``reg_clk`` registers when a request starts; a   times with varied reset lengths and
-                 saw a new request after the reset and sampled    core reset ends the request, which is repeated   phases, and reads CTRL, CODE, CFG_COUNT
-                 the pins again: an unrequested write (CTRL 0xF)  only if ``reg_req`` is still high when the       and ID back
-                 or a finished one performed twice; and           reset ends; ``reg_ack`` rises only while
-                 ``reg_ack`` rose with ``reg_req`` low            ``reg_req`` has stayed high since the start
+                 saw a new request after the reset and sampled    core reset ends the request, which is repeated   phases, and the one-cycle low at R2, R3
+                 the pins again: an unrequested write (CTRL 0xF)  only if the ``reg_req`` pin has been high at     and R4, and reads CTRL, CODE, CFG_COUNT
+                 or a finished one performed twice; and           every ``reg_clk`` edge since; the next start     and ID back
+                 ``reg_ack`` rose with ``reg_req`` low. With      waits until a repeated access's acknowledge has
+                 that mended, a one-cycle low of ``reg_req`` at   come and gone; ``reg_ack`` rises only while
+                 the second ``reg_clk`` edge after the reset      ``reg_req`` has stayed high since the start
+                 repeated the lowered request, and the host's
+                 next request took its acknowledge
 =====  ========  ===============================================  ===============================================  ==========================================
 
 The overflow of a 41-bit signed dtime needs a pause of about 17 minutes of core

@@ -717,6 +717,16 @@ a path from an input port or below 2 ps elsewhere, where setup at SS leaves room
 extraction in every mode at SS and FF. A negative slack there is reported for sign-off
 to judge.
 
+``make eco-clock-top`` follows on that result (``flow/common/eco_clock_vt.tcl``). Each
+lane clock gate, and every buffer ahead of it up to the first net that also feeds
+another sink, takes the SLVT twin of its cell, 14 cells in all. The clock stage
+balances the partitions on placement parasitics and the views' insertion delay, and
+on the routed top of run signoff-13 the partitions' registers were clocked 18 to 27 ps
+after the top's, so flat timing read 102.7 ps of skew at SS. With the swaps run
+signoff-14 read 85.3 ps. A twin has the outline and pins of its cell, so no wire
+changes; the stage times the new extraction in every mode at SS and FF as
+``eco-fix-top`` does and runs the flow's fill, reports and GDS again.
+
 Extraction and margins
 ~~~~~~~~~~~~~~~~~~~~~~
 

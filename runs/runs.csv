@@ -52,3 +52,7 @@ signoff-11,wfc_lane,make signoff from a clean clone of b9e716e at 12 threads (re
 signoff-11,wfc_top,make signoff from a clean clone of b9e716e at 12 threads (release 1.2): top on the rewritten views with 596 port buffers; routed with no marker after 8 passes; each ECO routing in one start (3 ECO delay buffers); full sign-off (SIGNOFF OPEN: mutants and drc open); flat skew 88.2 ps at SS; make handoff PASS,+5.5,0.0,+2.5 (FF every mode; flat +2.5),0 (global route),0 markers (router); 1139 DRC markers (M4.W.3; tool row),4840.4
 signoff-12,wfc_lane,make signoff from a fresh clone of 2307ead at 12 threads (repaired register port; partition RTL unchanged): rebuilt from synthesis; full sign-off (SIGNOFF PASS); layout equal to release 1.2's,+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-12,wfc_top,make signoff from a fresh clone of 2307ead at 12 threads (repaired register port): routed without marker after the main detailed routing; eco-top setup -26.3 to +7.8 ps on its own extraction; its detailed routing stopped twice on DRT-1231 at scan-enable pins and its third start routed with no marker; run stopped before eco-fix-top (no sign-off),-26.3 (eco extraction before repair),,-5.8 (eco extraction),0 (global route),0 markers (main routing),
+signoff-13,wfc_lane,make signoff of b7c7572 on signoff-12's build (stages kept): full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-13,wfc_top,make signoff of b7c7572 on signoff-12's build: eco-fix-top 3 delay buffers in one routing start; full sign-off (SIGNOFF OPEN: mutants and drc open); own flat timing FAIL (skew 102.7 ps at SS),+24.9,0.0,+2.0 (FF every mode; flat +2.0),0 (global route),0 markers (router); 1025 DRC markers (M4.W.3; tool row),4926.1
+signoff-14,wfc_lane,make signoff of f077321 on signoff-13's build (stages kept; views written again): full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-14,wfc_top,make signoff of f077321 on signoff-13's build: eco-clock-top (14 SLVT swaps on the lane clock feeds; no wire changed); full sign-off (SIGNOFF OPEN: mutants and drc open); own checks PASS (flat skew 85.3 ps at SS),+24.9,0.0,+2.0 (FF every mode; flat +2.0),0 (global route),0 markers (router); 1025 DRC markers (M4.W.3; tool row),4926.1
