@@ -463,11 +463,13 @@ the partition, above), each pin's net is short, as the views assume: on the top 
 top-14 the views without stitching read every boundary figure within 1.7 ps of flat
 timing and the top's own figures within 1.9 ps, the stitched views within 0.4 ps, and
 every read-back of ``make handoff`` passed (``runs/top-14.rst``). The top's own worst
-setup and hold are taken at the flat timing's reference pin where their worst path
-starts or ends at a port, as the boundary figures are: without that, the paths from
-``m_axis_tready`` read setup 11.6 ps better with the views on the top of run top-13,
-whose flat reference pin lay 14.5 ps later. Release 1.2's read-back is in
-``runs/signoff-11.rst``.
+setup and hold are the worst over every kind of path (between registers, from input
+ports, to output ports) with each kind's port paths first moved to the flat timing's
+reference pin, as the boundary figures are. Without the
+move, the paths from ``m_axis_tready`` read setup 11.6 ps better with the views on the
+top of run top-13, whose flat reference pin lay 14.5 ps later; with only the worst path
+moved, the views' worst register path (24.9 ps) was held to the flat port paths'
+9.2 ps on the top of run signoff-13.
 
 The top's test-mode Liberty was first written with the generated clocks of the flat
 timing on the open gates. Run on top-11's routed database (with top-11's parasitics

@@ -15,17 +15,17 @@ wfc_lane,timed_endpoints,29743
 wfc_lane,wire_length_um,106058
 wfc_top,bench_cycles,19218
 wfc_top,bench_samples_per_cycle,4
-wfc_top,cell_area_um2,4926.13
+wfc_top,cell_area_um2,4904.61
 wfc_top,core_area_um2,92588.8
 wfc_top,die_area_um2,95241.7
-wfc_top,excepted_endpoints,1110
+wfc_top,excepted_endpoints,1118
 wfc_top,exceptions,63
-wfc_top,hold_slack_ns,0.002024
+wfc_top,hold_slack_ns,0.004453
 wfc_top,max_delays_ns,8.941
 wfc_top,period_ns,0.941
-wfc_top,power_mw,142.326
-wfc_top,setup_slack_ns,0.024934
-wfc_top,synth_cells,30508
+wfc_top,power_mw,142.201
+wfc_top,setup_slack_ns,0.016272
+wfc_top,synth_cells,30525
 wfc_top,throughput_gsps,4.2508
-wfc_top,timed_endpoints,48332
-wfc_top,wire_length_um,255302
+wfc_top,timed_endpoints,48348
+wfc_top,wire_length_um,254969

@@ -124,7 +124,8 @@ a table of the parts and fails when any part failed or could not start. The last
 partition (`make final-lane`, then `make eco-lane`, a slew ECO on the routed partition),
 the top (`make final-top` with the partition's views, `make eco-top`, a repair of the
 routed top in `func` on its own extraction, and `make eco-fix-top`, delay buffers where
-the new extraction reads hold under 8 ps from a port or 2 ps elsewhere in any mode),
+the new extraction reads hold under 8 ps from a port or 2 ps elsewhere in any mode,
+and `make eco-clock-top`, SLVT twins for the cells that clock one partition alone),
 each from the stage whose inputs changed in content; then the partition's `signoff run`
 beside the top's build, the top's `signoff run` beside the gate-level tests, and the own
 checks (scan shift through every chain, gate-level BIST and TAP with a fault in each

@@ -109,6 +109,35 @@ What stays open, each in `signoff/pending` with its figures where `signoff` judg
   the top's wire; the views for stitched timing pass the same check within 1.1 ps
   (`doc/integration.rst`, Partition timing views).
 
+## Release 1.2 and the register port repair (runs signoff-11 to signoff-14)
+
+Release 1.2 (commit b9e716e, run signoff-11) changed the top's flow and not its
+function. The top's flow, sign-off and the hand-off read one model of the partition,
+its rewritten views, where release 1.1 was built on the model writer's views. A buffer
+stands beside every partition pin, so the views' lumped port loads hold; the clock
+stage counts each partition from its lane gate's clock input, each gate fed by buffers
+of its own; the hold ECO times the clock gates that the test modes hold open as flat
+timing does; the ECO's threshold swaps keep their wires, and each ECO routing ran in
+one start; the notch-edge pins keep clear of the supply straps' ends. Against release
+1.1: skew across the hierarchy 88.2 ps at SS (94.3) and 66.6 ps at FF (71.4), hold at
+FF +2.5 ps at sign-off (+2.7) and +2.5 ps flat (+1.2), setup at SS +5.5 ps (+11.6), top
+cell area 4,840.4 um2 (4,759.0), power 141.80 mW (141.47). `make handoff` on the
+release's databases passed every read-back, the views the top was built with reading
+every partition pin within 1.3 ps of flat timing (release 1.1's views read boundary
+hold up to 22.3 ps better than flat timing).
+
+The register port was then repaired for a core reset at the end of a request (commit
+da45f15, design review R16). Run signoff-12 laid out the repaired top and stopped
+before `eco-fix-top`. Run signoff-13 went on from its build: both sign-offs gave their
+release 1.2 verdicts, but flat timing read 102.7 ps of skew across the hierarchy at SS,
+over the 100 ps target, with the partitions' clocks 18 to 27 ps after the top's
+registers. Run signoff-14 added the threshold ECO on the lane clock feeds (`make
+eco-clock-top`, commit f077321): partition SIGNOFF PASS, top SIGNOFF OPEN on its two
+pending rows (mutants 25 of 30; DRC, 1,025 markers of M4.W.3), and every own check
+passed (flat timing: setup +22.0 ps, hold +2.0 ps, skew 85.3 ps at SS and 74.2 ps at
+FF). No hand-off or release run was made on those databases, since the port needed a
+second repair (R16, the one-cycle low of `reg_req` after a core reset).
+
 ## RTL freeze
 
 The RTL under `rtl/` was frozen at commit 6034c17 (`NCHAIN` = 33, the partitions'
