@@ -674,28 +674,23 @@ and is set at chip integration. The Test chapter gives the procedures.
 Known misses
 ------------
 
-The block is not signed off. The register port was repaired at commit da45f15 (the
-Interface chapter's Register port and Resets sections state its behaviour), and the
-top's layout of the repaired RTL has not been signed off yet (``runs/signoff-12.rst``).
-Until it is, the hand-off files of release 1.2 are of the RTL before the repair, and the
-results below are those of release 1.2. Run signoff-11 (release 1.2, a clean-checkout
-``make signoff`` of commit b9e716e, ``runs/signoff-11.rst``) gives these results. The
-partition passes sign-off, also with the release bars. The top's full ``signoff run``
-gives SIGNOFF OPEN: 27 checks pass and two stand open in ``signoff/pending`` with their
-figures:
+The block is not signed off. Run signoff-15 (release 1.3, ``make signoff`` of commit
+52771b7, ``runs/signoff-15.rst``) gives these results. The partition passes sign-off,
+also with the release bars. The top's full ``signoff run`` gives SIGNOFF OPEN: 27
+checks pass and two stand open in ``signoff/pending`` with their figures:
 
 * the top's mutants (``wfc_top:mutants``), 25 of 30 against a bar of 26, whose five
   survivors show at no port;
 * the DRC run of the top, whose deck draws no pins for the SRAMs inside the
-  partitions, a fault of the check (``wfc_top:drc``, 1,139 markers of M4.W.3 in the
+  partitions, a fault of the check (``wfc_top:drc``, 1,025 markers of M4.W.3 in the
   windows drawn); the deck with the SRAM pins drawn (``scripts/drc_sram_pins.sh``)
   finds no marker of that rule on the same GDS.
 
-In that run slack passes on every endpoint in every mode at SS and FF (setup +5.5 ps,
-hold +2.5 ps), routing has no marker, open or short, LVS passes and every net is
-extracted. Flat timing of both levels passes: setup +5.5 ps at SS, hold +2.5 ps at FF,
-skew across the hierarchy 88.2 ps at SS and 66.6 ps at FF in every mode, hold across the
-partition boundaries +17.4 ps at FF.
+In that run slack passes on every endpoint in every mode at SS and FF (setup +16.3 ps,
+hold +4.5 ps), routing has no marker, open or short, LVS passes and every net is
+extracted. Flat timing of both levels passes: setup +16.3 ps at SS, hold +4.5 ps at FF,
+skew across the hierarchy 86.5 ps at SS and 65.6 ps at FF in every mode, hold across the
+partition boundaries +17.6 ps at FF.
 
 For integration:
 
@@ -705,12 +700,14 @@ For integration:
   spacing to the notch edge; shapes of the neighbour in the notch may come up to the
   edge. The LEF obstructs the whole L, the strips included.
 * The partition's views hold at the top only with a buffer beside each partition pin,
-  as this top has (One model of the partition). Read back on release 1.2's databases,
-  the views without stitching give every partition pin within 2 ps of flat timing, and
-  so do the views for stitched timing with the top's SPEF stitched (``runs/signoff-11.rst``).
-* The skew across the hierarchy (88.2 ps at SS against 100 ps) is now set by the top's
+  as this top has (One model of the partition). Read back on release 1.3's databases,
+  the top's timing read-backs of ``make handoff`` stopped with a segmentation fault of
+  ``sta`` and gave no figure (open, ``runs/signoff-15.rst``); on release 1.2's databases
+  the views gave every partition pin within 2 ps of flat timing (``runs/signoff-11.rst``).
+* The skew across the hierarchy (86.5 ps at SS against 100 ps) is set by the top's
   own register tree and the partitions' page SRAMs; about 46 ps of it is the 5% early
-  and late derates on some 300 ps of insertion delay.
+  and late derates on some 300 ps of insertion delay. The partitions' clocks are pulled
+  in by SLVT cells on the lane clock feeds (Physical design, Routed top).
 * The SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
 
 ``make handoff`` on run signoff-11's final databases wrote every view and passed every read-back: the
