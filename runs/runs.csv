@@ -56,3 +56,5 @@ signoff-13,wfc_lane,make signoff of b7c7572 on signoff-12's build (stages kept):
 signoff-13,wfc_top,make signoff of b7c7572 on signoff-12's build: eco-fix-top 3 delay buffers in one routing start; full sign-off (SIGNOFF OPEN: mutants and drc open); own flat timing FAIL (skew 102.7 ps at SS),+24.9,0.0,+2.0 (FF every mode; flat +2.0),0 (global route),0 markers (router); 1025 DRC markers (M4.W.3; tool row),4926.1
 signoff-14,wfc_lane,make signoff of f077321 on signoff-13's build (stages kept; views written again): full sign-off (SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-14,wfc_top,make signoff of f077321 on signoff-13's build: eco-clock-top (14 SLVT swaps on the lane clock feeds; no wire changed); full sign-off (SIGNOFF OPEN: mutants and drc open); own checks PASS (flat skew 85.3 ps at SS),+24.9,0.0,+2.0 (FF every mode; flat +2.0),0 (global route),0 markers (router); 1025 DRC markers (M4.W.3; tool row),4926.1
+signoff-15,wfc_lane,make signoff of 52771b7 on signoff-14's build (partition kept; views written again) (release 1.3): full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
+signoff-15,wfc_top,make signoff of 52771b7 (release 1.3): top from synthesis; routed without marker after six passes; each ECO routing in one start (2 delay buffers; 14 SLVT clock-feed swaps); full sign-off (SIGNOFF OPEN: mutants and drc open); own checks PASS (flat skew 86.5 ps at SS); make handoff FAIL (top timing read-backs crash),+16.3,0.0,+4.5 (FF every mode; flat +4.5),0 (global route),0 markers (router); 1025 DRC markers (M4.W.3; tool row),4904.6
