@@ -701,9 +701,9 @@ For integration:
   edge. The LEF obstructs the whole L, the strips included.
 * The partition's views hold at the top only with a buffer beside each partition pin,
   as this top has (One model of the partition). Read back on release 1.3's databases,
-  the top's timing read-backs of ``make handoff`` stopped with a segmentation fault of
-  ``sta`` and gave no figure (open, ``runs/signoff-15.rst``); on release 1.2's databases
-  the views gave every partition pin within 2 ps of flat timing (``runs/signoff-11.rst``).
+  the views give every partition pin within 1.3 ps of flat timing in ``func`` at SS; the
+  other modes and corners of the top's read-back have not been run on them
+  (``runs/signoff-15.rst``).
 * The skew across the hierarchy (86.5 ps at SS against 100 ps) is set by the top's
   own register tree and the partitions' page SRAMs; about 46 ps of it is the 5% early
   and late derates on some 300 ps of insertion delay. The partitions' clocks are pulled

@@ -126,14 +126,30 @@ Run                                              Result
                                                  clock gates"
 ===============================================  ==========================================
 
+The crash lay in ``top_slacks_by_kind`` (``scripts/boundary_slack.tcl``), new in
+ed5608d and not run before: it read the path ends of two ``find_timing_paths`` searches
+after a third search had freed them, and ``path_kind`` asked the name of a NULL clock
+for a port path under a bare max delay. Each search is now read before the next runs,
+and such a path is of kind ``unclocked``, compared without a port-budget shift. With
+the mended scripts, the top's ``func`` read-back at SS on these databases:
+
+.. code-block:: text
+
+   boundary hold     512      105.5      104.2        1.3  u_lane1/blk_data[54] (most optimistic)
+   top setup                   16.3       16.3        0.0  reg (views), reg (flat)
+   top hold                     9.4        9.5       -0.1  in:clk (views), in:clk (flat)
+   handoff_check_timing: PASS wfc_top func SS
+
+and with the flat ``func`` setup figure lowered from 16.3 to 6.3 ps in a copy:
+
+.. code-block:: text
+
+   handoff_check_timing: FAIL wfc_top func SS: top setup 16.3 ps with the views, 6.3 ps flat
+
 Not done or open after this run:
 
-* The top's timing read-backs crash in ``scripts/handoff_check_timing.tcl``, the check
-  as mended at ed5608d, which had not run before. The crash comes after the clocks are
-  built and before the first figure is printed, so the comparison of the views with
-  flat timing is missing for release 1.3. The cause is not traced.
-* The mended check has not been seen to fail on a bad input: the same script with the
-  flat ``func`` setup figure lowered by 10 ps in a copy crashed in the same way.
+* The other nine timing read-backs of the top and a whole ``make handoff`` have not been
+  run with the mended scripts.
 * ``make chains`` was not run on these netlists, so ``doc/scan_chains.inc`` still holds
   the table of an earlier top (the chain counts and lengths that the targets check read
   here are in the Targets table of the README).

@@ -14,7 +14,7 @@
 # their paths there, a pin of a netlist is hierarchical and lies on the paths. Vertex slacks are not used,
 # since OpenSTA gives a hold slack at a pin that is not a path's own (59.2 ps at u_lane2/bist_done at FF,
 # where the worst path through it has 36.0 ps). Each slack comes with the kind of its path: "in:CLOCK" where it
-# starts at an input port timed against CLOCK, "out:CLOCK" where it ends at an output port, else "reg".
+# starts at an input port timed against CLOCK, "out:CLOCK" where it ends at an output port, "unclocked" where such a port path has no clock (a bare max delay), else "reg".
 proc pin_slacks {pin} {
     set option -through
     if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
@@ -35,12 +35,21 @@ proc pin_slacks {pin} {
     return [concat $figures $kinds]
 }
 
+# a port path under a bare max delay has no clock at the port, and no port budget to move
 proc path_kind {path_end} {
     if {[get_property [get_property $path_end startpoint] is_port]} {
-        return in:[get_name [get_property $path_end startpoint_clock]]
+        set clock [get_property $path_end startpoint_clock]
+        if {$clock eq "NULL" || $clock eq ""} {
+            return unclocked
+        }
+        return in:[get_name $clock]
     }
     if {[get_property [get_property $path_end endpoint] is_port]} {
-        return out:[get_name [get_property $path_end endpoint_clock]]
+        set clock [get_property $path_end endpoint_clock]
+        if {$clock eq "NULL" || $clock eq ""} {
+            return unclocked
+        }
+        return out:[get_name $clock]
     }
     return reg
 }
@@ -123,23 +132,29 @@ proc top_slacks_by_kind {instances} {
         lappend ends {*}[get_pins -of_objects $cell -filter "direction == input"]
     }
     set found {}
+    # each search frees the path ends of the one before, so every search is read before the next one runs
+    # (sta crashed on the ends of the first two searches read after the third)
     foreach side {max min} index {0 1} {
-        set path_ends [concat \
-            [find_timing_paths -to $ends -path_delay $side -group_path_count 400 -endpoint_path_count 4] \
-            [find_timing_paths -from [all_inputs] -to $ends -path_delay $side -group_path_count 100 -endpoint_path_count 1] \
-            [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100 -endpoint_path_count 1]]
-        foreach path_end $path_ends {
-            set value [get_property $path_end slack]
-            if {![string is double -strict $value]} {
-                continue
-            }
-            set kind [path_kind $path_end]
-            if {![dict exists $found $kind]} {
-                dict set found $kind {none none}
-            }
-            set known [lindex [dict get $found $kind] $index]
-            if {$known eq "none" || $value < $known} {
-                dict set found $kind [lreplace [dict get $found $kind] $index $index [format %.1f $value]]
+        foreach search [list \
+                [list -to $ends -path_delay $side -group_path_count 400 -endpoint_path_count 4] \
+                [list -from [all_inputs] -to $ends -path_delay $side -group_path_count 100 -endpoint_path_count 1] \
+                [list -to [all_outputs] -path_delay $side -group_path_count 100 -endpoint_path_count 1]] {
+            foreach path_end [find_timing_paths {*}$search] {
+                if {$path_end eq "NULL"} {
+                    continue
+                }
+                set value [get_property $path_end slack]
+                if {![string is double -strict $value]} {
+                    continue
+                }
+                set kind [path_kind $path_end]
+                if {![dict exists $found $kind]} {
+                    dict set found $kind {none none}
+                }
+                set known [lindex [dict get $found $kind] $index]
+                if {$known eq "none" || $value < $known} {
+                    dict set found $kind [lreplace [dict get $found $kind] $index $index [format %.1f $value]]
+                }
             }
         }
     }

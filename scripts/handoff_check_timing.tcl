@@ -214,7 +214,7 @@ if {$mode ni {func mbist}} {
                 lappend line none none none
                 continue
             }
-            if {$view ne "none" && $kind ne "reg"} {
+            if {$view ne "none" && $kind ni {reg unclocked}} {
                 if {![dict exists $shifts $kind]} {
                     lappend failures "$check at $pin: no reference pin for a path of kind $kind"
                     lappend line $view $flat $kind
@@ -274,7 +274,7 @@ if {$mode ni {func mbist}} {
             if {$value eq "none"} {
                 continue
             }
-            if {$path_kind ne "reg"} {
+            if {$path_kind ni {reg unclocked}} {
                 if {![dict exists $shifts $path_kind]} {
                     lappend failures "top $check: no reference pin for a path of kind $path_kind"
                     continue
