@@ -22,7 +22,7 @@ mutants (25 of 30 against a bar of 26) and the DRC deck's 1,025 markers of M4.W.
 the partitions' SRAMs, which the deck reads without the SRAMs' pins (a `tool:` row; the
 stand-in `scripts/drc_sram_pins.sh` finds none). With `--release` the top fails on those
 two rows. Every own check passes, flat timing of both levels included (setup +16.3 ps at SS, hold +4.5 ps at FF, skew across the hierarchy 86.5 ps at SS and 65.6 ps at FF).
-`make handoff` on these databases wrote every view and passed the GDS, LEF, netlist, port-buffer, Liberty and partition read-backs, but each of the top's ten timing read-backs stopped with a segmentation fault of `sta`, so `make handoff` failed. The cause lay in the check (`scripts/boundary_slack.tcl`): the path ends of one search were read after the next search had freed them, and a port path under a bare max delay had no clock. With both mended, the top's `func` read-back at SS passes on these databases (views against flat: setup 16.3/16.3 ps, hold 9.4/9.5 ps, every partition pin within 1.3 ps) and fails when the flat setup figure is lowered by 10 ps in a copy; the other nine top read-backs and a whole `make handoff` have not been run again, which is open. The last clean-clone CI, of d9041d3 (the repaired port; later commits change documents, records and `signoff/pending` only), passed 8 of 8 parts.
+`make handoff` on these databases wrote every view and passed the GDS, LEF, netlist, port-buffer, Liberty and partition read-backs, but each of the top's ten timing read-backs stopped with a segmentation fault of `sta`, so `make handoff` failed. The cause lay in the check (`scripts/boundary_slack.tcl`): the path ends of one search were read after the next search had freed them, and a port path under a bare max delay had no clock. With both mended, the top's `func` read-back at SS passes on these databases (views against flat: setup 16.3/16.3 ps, hold 9.4/9.5 ps, every partition pin within 1.3 ps) and fails when the flat setup figure is lowered by 10 ps in a copy; the other nine top read-backs and a whole `make handoff` have not been run again, which is open. The last clean-clone CI, of 1494c93 (release 1.3 and its records), passed 8 of 8 parts; b4895c5 changes only the hand-off check, which CI does not run.
 
 ## Releases
 
