@@ -47,14 +47,16 @@ Line                                                         Content
 ===========================================================  ==================================================
 
 Every scan flop drives the inverse of its scan input, so a bit leaves a chain of
-odd length inverted. In the netlists of run top-10 each partition's clock pin is
-fed by its lane clock gate, which the descriptions name in their ``tree`` lines
-(``tree u_lane0 pin clk of u_lane0, net lane_clk[0] from port clk, clock gate
-g_lane_gate[0].u_gate/u_icg``); in run top-08 the pins were fed from the net
-``clock_blocks`` without their gates. The table above holds 19,947 flops and 37
-lockup latches (top-10); the register port's two synchroniser first stages stand
-just before their second stages, so that no first stage ends a segment of its
-tree.
+odd length inverted. In the final netlists of run signoff-15 (release 1.3) each
+partition's clock pin is fed by its lane clock gate, which the descriptions name in
+their ``tree`` lines (``tree u_lane0 pin clk of u_lane0, net lane_clk[0] from port
+clk, clock gate g_lane_gate[0].u_gate/u_icg``). The table above holds 19,975 flops
+and 41 lockup latches: one at the end of each chain, and eight more in chain 32, where
+the stitch passes between the register port's flops on ``reg_clock`` and the top's
+flops on ``clk`` around them. Every synchroniser first stage on a chain stands just
+before its second stage (``u_bist_ctrl/u_run_sync`` in chain 27, and the register
+port's ``u_ack_sync``, ``u_req_core_sync`` and ``u_req_sync`` in chain 32), so that no
+first stage ends a segment of its tree.
 
 Shift and capture
 -----------------
@@ -166,38 +168,31 @@ shows the last flop of each chain, which may hold data that no reset clears.
 Results
 ~~~~~~~
 
-``make own-dft`` on the final netlists of runs lane-13 and top-10 (first ECO round),
-four threads, beside other runs (57 minutes in all):
+``make own-dft`` on the final netlists of run signoff-15 (release 1.3), run by ``make
+signoff`` at twelve threads beside the top's other own checks; that run does not time
+the targets one by one:
 
-========================  ======================================================  ==========
-Target                    Result                                                  Run time
-========================  ======================================================  ==========
-``chains``                PASS: 33 chains, 19,947 flops, 37 lockup latches, the   3 s
-                          partition's order equal to its database's
-``own-scan``              PASS: ``wfc_lane`` 6 chains of 599, ``wfc_top`` 33      12 min
-                          chains of 580 to 628
-``own-tap``               PASS: 58 checks (IDCODE 0x157fc001, BYPASS and          7 min
-                          SCAN_MODE after ``trst_n`` and after a TMS reset)
-``own-bist``              PASS: no fault, and each of the eleven faults at its    22 min
-                          macro and word only (MBIST done after 8 status scans)
-``own-xcheck-gate``       PASS: no X on the four control outputs over 2,793       17 min
-                          cycles of ``clk``
-========================  ======================================================  ==========
+========================  ==========================================================
+Target                    Result
+========================  ==========================================================
+``chains``                PASS: ``wfc_lane`` 6 chains of 599 flops, 6 lockup latches;
+                          ``wfc_top`` 33 chains of 580 to 628, 19,975 flops, 41
+                          lockup latches; the partition's order equal to its
+                          database's
+``own-scan``              PASS: ``wfc_lane`` 6 chains, ``wfc_top`` 33 chains, each
+                          held to its description
+``own-tap``               PASS: 58 checks (IDCODE 0x157fc001, BYPASS and SCAN_MODE
+                          after ``trst_n`` at the start, after ``trst_n`` and after a
+                          TMS reset)
+``own-bist``              PASS: 12 runs; no fault, and each of the eleven faults at
+                          its macro and word only (MBIST done after 8 status scans)
+``own-xcheck-gate``       PASS: no X on ``m_axis_tvalid``, ``m_axis_tlast`` and
+                          ``scan_out`` over 2,772 edges of ``clk``, ``reg_ack`` over
+                          324 edges of ``reg_clk`` and ``tdo`` over 130 of ``tck``
+========================  ==========================================================
 
-The simulations of the final netlists of runs lane-13 and top-08 gave the
-following results, with up to four simulations at a time on a shared machine. In
-top-08 the partitions' clock pins bypass their lane clock gates.
+``own-scan`` writes the chain descriptions from the netlists before it shifts; ``make
+chains`` was run on the same netlists after the run, with the same script, to write
+the table of chains above.
+The results of earlier netlists are in ``runs/history.md``.
 
-========================  ======================================================  ==========
-Target                    Result                                                  Run time
-========================  ======================================================  ==========
-``chains``                PASS: 33 chains, 19,943 flops, 39 lockup latches, the   3 s
-                          partition's order equal to its database's
-``own-scan``              PASS: ``wfc_lane`` 6 chains of 599, ``wfc_top`` 33      9.8 min
-                          chains of 580 to 628
-``own-tap``               PASS: 58 checks                                         14.9 min
-``own-bist``              PASS: no fault, and each of the eleven faults at its    31.1 min
-                          macro and word only
-``own-xcheck-gate``       PASS: no X on the four control outputs over 2,793       20.0 min
-                          cycles of ``clk``
-========================  ======================================================  ==========
