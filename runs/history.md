@@ -138,6 +138,57 @@ passed (flat timing: setup +22.0 ps, hold +2.0 ps, skew 85.3 ps at SS and 74.2 p
 FF). No hand-off or release run was made on those databases, since the port needed a
 second repair (R16, the one-cycle low of `reg_req` after a core reset).
 
+## Hand-off of release 1.2
+
+As the integration notes stood at release 1.2: `make handoff` on run signoff-11's final
+databases wrote every view and passed every read-back: the views without stitching
+within 1.3 ps of flat timing at every partition pin, the views for stitched timing
+within 0.2 ps, the top's own endpoints within 0.1 ps (`runs/signoff-11.rst`).
+
+## Test results of earlier netlists
+
+As the Test chapter gave them before release 1.3, in its own words.
+
+`make own-dft` on the final netlists of runs lane-13 and top-10 (first ECO round),
+four threads, beside other runs (57 minutes in all):
+
+```text
+========================  ======================================================  ==========
+Target                    Result                                                  Run time
+========================  ======================================================  ==========
+``chains``                PASS: 33 chains, 19,947 flops, 37 lockup latches, the   3 s
+                          partition's order equal to its database's
+``own-scan``              PASS: ``wfc_lane`` 6 chains of 599, ``wfc_top`` 33      12 min
+                          chains of 580 to 628
+``own-tap``               PASS: 58 checks (IDCODE 0x157fc001, BYPASS and          7 min
+                          SCAN_MODE after ``trst_n`` and after a TMS reset)
+``own-bist``              PASS: no fault, and each of the eleven faults at its    22 min
+                          macro and word only (MBIST done after 8 status scans)
+``own-xcheck-gate``       PASS: no X on the four control outputs over 2,793       17 min
+                          cycles of ``clk``
+========================  ======================================================  ==========
+```
+
+The simulations of the final netlists of runs lane-13 and top-08 gave the
+following results, with up to four simulations at a time on a shared machine. In
+top-08 the partitions' clock pins bypass their lane clock gates.
+
+```text
+========================  ======================================================  ==========
+Target                    Result                                                  Run time
+========================  ======================================================  ==========
+``chains``                PASS: 33 chains, 19,943 flops, 39 lockup latches, the   3 s
+                          partition's order equal to its database's
+``own-scan``              PASS: ``wfc_lane`` 6 chains of 599, ``wfc_top`` 33      9.8 min
+                          chains of 580 to 628
+``own-tap``               PASS: 58 checks                                         14.9 min
+``own-bist``              PASS: no fault, and each of the eleven faults at its    31.1 min
+                          macro and word only
+``own-xcheck-gate``       PASS: no X on the four control outputs over 2,793       20.0 min
+                          cycles of ``clk``
+========================  ======================================================  ==========
+```
+
 ## RTL freeze
 
 The RTL under `rtl/` was frozen at commit 6034c17 (`NCHAIN` = 33, the partitions'
