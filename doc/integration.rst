@@ -700,17 +700,25 @@ For integration:
   spacing to the notch edge; shapes of the neighbour in the notch may come up to the
   edge. The LEF obstructs the whole L, the strips included.
 * The partition's views hold at the top only with a buffer beside each partition pin,
-  as this top has (One model of the partition). Read back on release 1.3's databases,
-  the views give every partition pin within 1.3 ps of flat timing in ``func`` at SS; the
-  other modes and corners of the top's read-back have not been run on them
-  (``runs/signoff-15.rst``).
+  as this top has (One model of the partition); their read-backs on this release's
+  databases are in Hand-off of release 1.3 below.
 * The skew across the hierarchy (86.5 ps at SS against 100 ps) is set by the top's
   own register tree and the partitions' page SRAMs; about 46 ps of it is the 5% early
   and late derates on some 300 ps of insertion delay. The partitions' clocks are pulled
   in by SLVT cells on the lane clock feeds (Physical design, Routed top).
 * The SRAMs have a typical view only, so every figure on an SRAM path is an estimate.
 
-``make handoff`` on run signoff-11's final databases wrote every view and passed every read-back: the
-views without stitching within 1.3 ps of flat timing at every partition pin, the views for
-stitched timing within 0.2 ps, the top's own endpoints within 0.1 ps
-(``runs/signoff-11.rst``).
+Hand-off of release 1.3
+-----------------------
+
+``make handoff`` on release 1.3's final databases (run signoff-15, at commit ef21a0b,
+``runs/signoff-15.rst``) wrote every view and passed every read-back. The partition's
+views read every arc within 0.7 ps of its netlist at SS and 0.2 ps at FF, the views
+for stitched timing within 0.1 and 0.3 ps. At the top, in ``func`` and ``mbist`` at SS
+and FF, the views give every partition pin within 1.3 ps of flat timing (most
+optimistic: hold at ``u_lane1/blk_data[54]`` at SS, setup at ``u_lane1/cfg_kinit[0]``
+and ``u_lane3/blk_data[2]``, 1.2 ps), the views for stitched timing within 0.2 ps,
+and the top's own worst setup and hold within 0.1 ps of flat timing (setup +16.3 ps at
+SS, hold +4.5 ps at FF). The ``shift`` model at SS (setup +279.6 ps, hold +15.9 ps) and
+the ``capture`` model at FF (setup +457.0 ps, hold +4.5 ps) read with the views, and
+are not held to flat timing, since the partition's views are of the functional mode.

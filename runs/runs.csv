@@ -58,3 +58,4 @@ signoff-14,wfc_lane,make signoff of f077321 on signoff-13's build (stages kept; 
 signoff-14,wfc_top,make signoff of f077321 on signoff-13's build: eco-clock-top (14 SLVT swaps on the lane clock feeds; no wire changed); full sign-off (SIGNOFF OPEN: mutants and drc open); own checks PASS (flat skew 85.3 ps at SS),+24.9,0.0,+2.0 (FF every mode; flat +2.0),0 (global route),0 markers (router); 1025 DRC markers (M4.W.3; tool row),4926.1
 signoff-15,wfc_lane,make signoff of 52771b7 on signoff-14's build (partition kept; views written again) (release 1.3): full sign-off (SIGNOFF PASS; --release SIGNOFF PASS),+86.7,0.0,+5.6,0 (global route),0 (router and deck),3589.4
 signoff-15,wfc_top,make signoff of 52771b7 (release 1.3): top from synthesis; routed without marker after six passes; each ECO routing in one start (2 delay buffers; 14 SLVT clock-feed swaps); full sign-off (SIGNOFF OPEN: mutants and drc open); own checks PASS (flat skew 86.5 ps at SS); make handoff FAIL (top timing read-backs crash),+16.3,0.0,+4.5 (FF every mode; flat +4.5),0 (global route),0 markers (router); 1025 DRC markers (M4.W.3; tool row),4904.6
+release-1.3-handoff,wfc_top,make handoff and make chains of ef21a0b on run signoff-15's final databases (release 1.3): every view written; every read-back PASS (partition pins within 1.3 ps of flat timing in func and mbist at SS and FF; stitched views within 0.2 ps; top endpoints within 0.1 ps); chain table of the final netlists,+16.3 (views and flat),,+4.5 (views and flat FF),,,

@@ -146,10 +146,58 @@ and with the flat ``func`` setup figure lowered from 16.3 to 6.3 ps in a copy:
 
    handoff_check_timing: FAIL wfc_top func SS: top setup 16.3 ps with the views, 6.3 ps flat
 
-Not done or open after this run:
+Hand-off with the mended check
+------------------------------
 
-* The other nine timing read-backs of the top and a whole ``make handoff`` have not been
-  run with the mended scripts.
-* ``make chains`` was not run on these netlists, so ``doc/scan_chains.inc`` still holds
-  the table of an earlier top (the chain counts and lengths that the targets check read
-  here are in the Targets table of the README).
+At ef21a0b (b4895c5's mended check; the design, constraints and flow of 52771b7), in a
+new clone on the same ``build/``, after the digest of the partition views' inputs was
+found equal to the one kept beside them. The hand-off folder of the failed run was set
+aside, so every view was written again from the final databases; ``make`` was told to
+take the partition's views as they stood (``-o``), since a new clone dates every file
+anew.
+
+=============================================  ==============================================
+Run                                            Result
+=============================================  ==============================================
+``make handoff THREADS=8``                     PASS, 21:46 to 22:29 (43 minutes, beside a DRC
+                                               run at six cores): GDS, LEF, netlists, port
+                                               buffers (596 pins, farthest 5.7 um), Liberty
+                                               (18 libraries), the partition's views against
+                                               its netlist, the four partition read-backs and
+                                               the top's ten timing read-backs
+``make chains``                                PASS: ``wfc_lane`` 6 chains of 599 flops;
+                                               ``wfc_top`` 33 chains of 580 to 628, 19,975
+                                               flops, 41 lockup latches; the partition's
+                                               order equal to its database's
+=============================================  ==============================================
+
+The partition's views against its netlist, view less netlist at the worst arc: 0.7 ps
+at SS, 0.2 ps at FF, 0.1 and 0.3 ps for the views for stitched timing. The top's timing
+read-backs, the views' slack less the flat slack (flat timing of this run, 19:44 to
+20:05) at the most optimistic partition pin, and the top's own worst slack with the
+views and flat:
+
+==========================  ==============  ==============  =================  ===============
+Read-back                   boundary setup  boundary hold   top setup (ps)     top hold (ps)
+==========================  ==============  ==============  =================  ===============
+``func`` SS                 +1.2            +1.3            16.3 / 16.3        9.4 / 9.5
+``func`` FF                 +1.2            +1.1            152.8 / 152.8      4.5 / 4.5
+``mbist`` SS                +1.2            +1.3            16.3 / 16.3        15.3 / 15.2
+``mbist`` FF                +1.2            +1.1            148.8 / 148.7      4.5 / 4.5
+``func`` SS, stitched       +0.2            0.0             16.3 / 16.3        9.4 / 9.5
+``func`` FF, stitched       +0.1            +0.1            152.8 / 152.8      4.5 / 4.5
+``mbist`` SS, stitched      +0.2            +0.1            16.3 / 16.3        15.3 / 15.2
+``mbist`` FF, stitched      +0.1            +0.1            148.8 / 148.7      4.5 / 4.5
+==========================  ==============  ==============  =================  ===============
+
+Each passes (2 ps at most). The ``shift`` read-back at SS (setup +279.6 ps, hold +15.9
+ps) and the ``capture`` read-back at FF (setup +457.0 ps, hold +4.5 ps) read the models
+with the views and pass; they are not held to flat timing, since the partition's views
+are of the functional mode. The most pessimistic pins are the paths under
+``set_max_delay -ignore_clock_latency`` into the TAP (``bist_fail_addr0[5]``, up to
+192.8 ps at SS), as the integration notes give.
+
+``make chains`` rewrote ``doc/scan_chains.inc`` from the final netlists of this run. The
+table of an earlier top that it replaced had chains 24 to 32 of other lengths and the
+register port's lockup latches in chains 26 and 27; here they are in chain 32 (eight
+between ``clk`` and ``reg_clock``).

@@ -22,7 +22,7 @@ mutants (25 of 30 against a bar of 26) and the DRC deck's 1,025 markers of M4.W.
 the partitions' SRAMs, which the deck reads without the SRAMs' pins (a `tool:` row; the
 stand-in `scripts/drc_sram_pins.sh` finds none). With `--release` the top fails on those
 two rows. Every own check passes, flat timing of both levels included (setup +16.3 ps at SS, hold +4.5 ps at FF, skew across the hierarchy 86.5 ps at SS and 65.6 ps at FF).
-`make handoff` on these databases wrote every view and passed the GDS, LEF, netlist, port-buffer, Liberty and partition read-backs, but each of the top's ten timing read-backs stopped with a segmentation fault of `sta`, so `make handoff` failed. The cause lay in the check (`scripts/boundary_slack.tcl`): the path ends of one search were read after the next search had freed them, and a port path under a bare max delay had no clock. With both mended, the top's `func` read-back at SS passes on these databases (views against flat: setup 16.3/16.3 ps, hold 9.4/9.5 ps, every partition pin within 1.3 ps) and fails when the flat setup figure is lowered by 10 ps in a copy; the other nine top read-backs and a whole `make handoff` have not been run again, which is open. The last clean-clone CI, of 1494c93 (release 1.3 and its records), passed 8 of 8 parts; b4895c5 changes only the hand-off check, which CI does not run.
+`make handoff` on these databases (at ef21a0b) wrote every view and passed every read-back: in `func` and `mbist` at SS and FF the partition's views read every partition pin within 1.3 ps of flat timing, the views for stitched timing within 0.2 ps, and the top's own worst setup and hold within 0.1 ps (`runs/signoff-15.rst`, `doc/integration.rst`). The chain descriptions and the Test chapter's table of chains are those of the final netlists (`make chains`). The last clean-clone CI, of 1494c93 (release 1.3 and its records), passed 8 of 8 parts; the commits after it change only the hand-off check, documents and records.
 
 ## Releases
 
@@ -36,7 +36,7 @@ and the top fails them only on its two pending rows.
 | 1.0 | b2b2eee | signoff-06 | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN; SIGNOFF FAIL with `--release` on its two pending rows (mutants, DRC) |
 | 1.1 | cb8d88a (run from a96e65f, which adds a record) | signoff-07 | SIGNOFF PASS, also with `--release` | the same |
 | 1.2 | b9e716e | signoff-11 | SIGNOFF PASS, also with `--release` | the same |
-| 1.3 | 52771b7 (`--release` and `make handoff` at bf88490, which adds records) | signoff-15 | SIGNOFF PASS, also with `--release` | the same; `make handoff` failed on the top's timing read-backs, a fault of the check (above) |
+| 1.3 | 52771b7 (`--release` at bf88490, which adds records; `make handoff` and `make chains` at ef21a0b, which mends the hand-off check) | signoff-15 | SIGNOFF PASS, also with `--release` | the same; `make handoff` passed |
 
 Release 1.3 changes the register port (`rtl/wfc_regs.v`): a request that a core reset
 ends is repeated only while the host still holds `reg_req`, and no request takes the
@@ -127,5 +127,5 @@ does not measure, and the DRC stand-in with the SRAM pins drawn). It ends with o
 table of every verdict (`build/signoff-summary.txt`) and fails unless every row is
 PASS; `SIGNOFF_FLAGS=--record` writes both sign-offs' figures to `runs/signoff.csv`.
 Run signoff-15 took 4 hours 39 minutes at `THREADS=12 SIGNOFF_JOBS=12` with the partition's layout kept: the partition's kept stages and its views written again about 42 minutes (beside a CI run), the top's build 2 hours 45 minutes, of which detailed routing 48 and the three ECO stages 97, the top's sign-off 43 minutes and the own checks after it 29. `make handoff` then writes and reads back the hand-off views
-(`doc/integration.rst`), and `signoff run --release signoff/LEVEL.toml` applies the
+(`doc/integration.rst`; 43 minutes at `THREADS=8` on release 1.3's databases), and `signoff run --release signoff/LEVEL.toml` applies the
 release bars. `THREADS` sets the thread count (default 4).
