@@ -165,6 +165,11 @@ Run                                            Result
                                                (18 libraries), the partition's views against
                                                its netlist, the four partition read-backs and
                                                the top's ten timing read-backs
+``signoff run signoff/wfc_top.toml -j 6``      OPEN on its ``tool:`` row, tried again: the
+``--only drc``                                 same 1,025 markers of M4.W.3 at (153.26,
+                                               88.66) and on, the kit SRAMs taken as their
+                                               LEF pins, no other rule (198 of 990 windows,
+                                               3,895 s)
 ``make chains``                                PASS: ``wfc_lane`` 6 chains of 599 flops;
                                                ``wfc_top`` 33 chains of 580 to 628, 19,975
                                                flops, 41 lockup latches; the partition's
