@@ -202,7 +202,9 @@ are of the functional mode. The most pessimistic pins are the paths under
 ``set_max_delay -ignore_clock_latency`` into the TAP (``bist_fail_addr0[5]``, up to
 192.8 ps at SS), as the integration notes give.
 
-``make chains`` rewrote ``doc/scan_chains.inc`` from the final netlists of this run. The
-table of an earlier top that it replaced had chains 24 to 32 of other lengths and the
-register port's lockup latches in chains 26 and 27; here they are in chain 32 (eight
-between ``clk`` and ``reg_clock``).
+``make chains`` rewrote ``doc/scan_chains.inc`` from the final netlists of this run.
+The table it replaced was of an earlier top, with chains 24 to 32 of other lengths and
+the register port's lockup latches in chains 26 and 27; here they are in chain 32
+(eight between ``clk`` and ``reg_clock``). The same script run on the hand-off netlists
+(``build/handoff/verilog/wfc_lane.v`` and ``wfc_top.v``, written from the final
+databases) wrote descriptions byte for byte equal to those of ``make chains``.

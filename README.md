@@ -22,7 +22,7 @@ mutants (25 of 30 against a bar of 26) and the DRC deck's 1,025 markers of M4.W.
 the partitions' SRAMs, which the deck reads without the SRAMs' pins (a `tool:` row; the
 stand-in `scripts/drc_sram_pins.sh` finds none). With `--release` the top fails on those
 two rows. Every own check passes, flat timing of both levels included (setup +16.3 ps at SS, hold +4.5 ps at FF, skew across the hierarchy 86.5 ps at SS and 65.6 ps at FF).
-`make handoff` on these databases (at ef21a0b) wrote every view and passed every read-back: in `func` and `mbist` at SS and FF the partition's views read every partition pin within 1.3 ps of flat timing, the views for stitched timing within 0.2 ps, and the top's own worst setup and hold within 0.1 ps (`runs/signoff-15.rst`, `doc/integration.rst`). The chain descriptions and the Test chapter's table of chains are those of the final netlists (`make chains`). The last clean-clone CI, of 1494c93 (release 1.3 and its records), passed 8 of 8 parts; the commits after it change only the hand-off check, documents and records.
+`make handoff` on these databases (at ef21a0b) wrote every view and passed every read-back: in `func` and `mbist` at SS and FF the partition's views read every partition pin within 1.3 ps of flat timing, the views for stitched timing within 0.2 ps, and the top's own worst setup and hold within 0.1 ps (`runs/signoff-15.rst`, `doc/integration.rst`). The chain descriptions and the Test chapter's table of chains are those of the final netlists (`make chains`). The last clean-clone CI, of 6f192b1 (release 1.3's hand-off records), passed 8 of 8 parts.
 
 ## Releases
 
@@ -108,7 +108,7 @@ benches, `signoff run --only lock,design,bench,coverage,mutants` on each level, 
 ci-place`, the partition's placement and views with the top's synthesis, the
 partition's and the top's `signoff run --early`, and the floorplan check. A failed part
 has its log printed and stops only the parts that need its results; the run closes with
-a table of the parts and fails when any part failed or could not start. The last clean clone run, of commit d9041d3 (the repaired register port), passed all eight parts in 21 minutes (about 1,265 s) beside the top's build at twelve threads, the longest part the partition's placement (654 s); earlier timings are in `runs/history.md`.
+a table of the parts and fails when any part failed or could not start. The last clean clone run, of commit 6f192b1, passed all eight parts in 22.7 minutes (1,364 s) with nothing else running, the longest part the partition's placement (733 s); earlier timings are in `runs/history.md`.
 
 ## Building
 

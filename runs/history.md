@@ -240,7 +240,9 @@ one of e805eb6 in 7.2 minutes (432 s) beside the top's ECO of run signoff-07, an
 of dee5677 (the clock pin model) in 6.1 minutes (368 s) beside a `make signoff` at twelve
 threads, one of 7802952 (the views for stitched timing) in 5.7 minutes (339 s) and one of
 dfff441 (the top's flow on the writer's views again) in 5.8 minutes (350 s), each beside
-a `make signoff` at twelve threads.
+a `make signoff` at twelve threads. On this machine, one of d9041d3 (the repaired register
+port) passed in 21 minutes (about 1,265 s) beside the top's build at twelve threads, the
+longest part the partition's placement (654 s).
 
 ## Durations of make signoff
 
